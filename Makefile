@@ -158,7 +158,8 @@ $(CLUSTER)/5_1_global_place.odb: $(CLUSTER)/4_scan.odb \
 
 cluster-place: $(CLUSTER)/5_place.odb
 
-$(CLUSTER)/5_place.odb: $(CLUSTER)/5_1_global_place.odb $(call stamp,flow/scripts/cluster_place.tcl flow/scripts/placed_reports.tcl)
+$(CLUSTER)/5_place.odb: $(CLUSTER)/5_1_global_place.odb $(call stamp,flow/scripts/cluster_place.tcl flow/scripts/placed_reports.tcl \
+        flow/scripts/stitch_scan.tcl flow/scripts/stitch_column_scan.tcl)
 	$(call run_stage,$(CLUSTER)/logs/5_place.log,flow/scripts/cluster_place.tcl)
 
 cluster-picture: $(CLUSTER)/emu_cluster_placed.png

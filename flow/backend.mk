@@ -4,7 +4,7 @@
 # Included by the root Makefile, which gives TILE, THREADS, OPENROAD,
 # run_stage, stamp and TILE_SDC.
 
-.PHONY: tile-backend tile-cts tile-route tile-final tile-gds tile-routed-picture \
+.PHONY: tile-backend tile-cts tile-global-route tile-route tile-final tile-gds tile-routed-picture \
         tile-congestion-map tile-final-views tile-signoff
 
 PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
@@ -27,10 +27,15 @@ tile-cts: $(TILE)/6_cts.odb
 $(TILE)/6_cts.odb: $(TILE)/5_place.odb $(call stamp,flow/scripts/tile_cts.tcl $(TILE_SDC))
 	$(call run_stage,$(TILE)/logs/6_cts.log,flow/scripts/tile_cts.tcl)
 
+tile-global-route: $(TILE)/7_1_grt.odb
+
+$(TILE)/7_1_grt.odb: $(TILE)/6_cts.odb $(call stamp,flow/scripts/tile_global_route.tcl $(TILE_SDC))
+	$(call run_stage,$(TILE)/logs/7_1_grt.log,flow/scripts/tile_global_route.tcl)
+
 tile-route: $(TILE)/7_route.odb
 
-$(TILE)/7_route.odb: $(TILE)/6_cts.odb $(call stamp,flow/scripts/tile_route.tcl)
-	$(call run_stage,$(TILE)/logs/7_route.log,flow/scripts/tile_route.tcl)
+$(TILE)/7_route.odb: $(TILE)/7_1_grt.odb $(call stamp,flow/scripts/tile_detail_route.tcl)
+	$(call run_stage,$(TILE)/logs/7_route.log,flow/scripts/tile_detail_route.tcl)
 
 tile-final: $(TILE)/final.odb
 
@@ -66,7 +71,7 @@ $(TILE)/emu_tile_routed.png: $(TILE)/final.odb flow/scripts/layout_picture.tcl
 
 tile-congestion-map: $(TILE)/pin_channel_congestion.png
 
-$(TILE)/pin_channel_congestion.png: $(TILE)/7_route.odb $(call stamp,flow/scripts/tile_views.tcl)
+$(TILE)/pin_channel_congestion.png: $(TILE)/7_1_grt.odb $(call stamp,flow/scripts/tile_views.tcl)
 	VIEW=congestion QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
 	    flow/scripts/tile_views.tcl > $(TILE)/logs/congestion_map.log 2>&1
 	test -s $@
@@ -94,4 +99,4 @@ $(TILE)/views/emu_tile_%.lib: $(TILE)/final.odb $(TILE)/final.spef \
 # Sign-off
 # ==============================================================================
 tile-signoff: $(TILE)/final.gds $(TILE)/final.odb
-	signoff run signoff/emu_tile.toml --out $(TILE)/signoff -j $(THREADS)
+	signoff run signoff/emu_tile.toml -j $(THREADS)

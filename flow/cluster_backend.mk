@@ -16,7 +16,7 @@ TILE_VIEW_SS     ?= $(TILE)/views/emu_tile_ss.lib
 TILE_VIEW_FF     ?= $(TILE)/views/emu_tile_ff.lib
 TILE_FINAL_GDS   ?= $(TILE)/final.gds
 TILE_VIEW_STAMPS  = $(call stamp,$(TILE_VIEW_SS) $(TILE_VIEW_FF))
-CLUSTER_VIEWS     = TILE_LIB_SS=$(TILE_VIEW_SS) TILE_LIB_FF=$(TILE_VIEW_FF)
+CLUSTER_VIEWS     = TILE_LIB_SS=$(TILE_VIEW_SS) TILE_LIB_FF=$(TILE_VIEW_FF) TILE_LEF=$(TILE_VIEW_LEF)
 
 CLUSTER_LEFS     := $(CLUSTER_KIT)/lef/asap7_tech_1x_201209.lef \
                     $(CLUSTER_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -38,7 +38,7 @@ $(CLUSTER)/6_cts.odb: $(CLUSTER)/5_place.odb $(TILE_VIEW_STAMPS) \
 cluster-route: $(CLUSTER)/7_route.odb
 
 # Global route stops the stage on overflow, after writing 7_1_grt.odb.
-$(CLUSTER)/7_route.odb: $(CLUSTER)/6_cts.odb $(call stamp,flow/scripts/cluster_route.tcl)
+$(CLUSTER)/7_route.odb: $(CLUSTER)/6_cts.odb $(call stamp,flow/scripts/cluster_route.tcl flow/scripts/route_master.tcl)
 	$(CLUSTER_VIEWS) $(call run_stage,$(CLUSTER)/logs/7_route.log,flow/scripts/cluster_route.tcl)
 
 cluster-final: $(CLUSTER)/final.odb
@@ -72,7 +72,7 @@ $(CLUSTER)/final.gds: $(CLUSTER)/final.def $(CLUSTER)/klayout.lyt $(call stamp,$
 cluster-congestion-map: $(CLUSTER)/reports/emu_cluster_congestion.png
 
 $(CLUSTER)/reports/emu_cluster_congestion.png: $(CLUSTER)/7_route.odb
-	CONGESTION_MAP=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
+	$(CLUSTER_VIEWS) CONGESTION_MAP=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
 	    flow/scripts/cluster_route.tcl > $(CLUSTER)/logs/congestion_map.log 2>&1
 	test -s $@ && test $$(stat -c %s $@) -lt 300000
 
@@ -89,4 +89,4 @@ $(CLUSTER)/reports/emu_cluster_routed.png: $(CLUSTER)/final.odb flow/scripts/lay
 # ==============================================================================
 # The levels check reads the tile's own whole run under build/signoff.
 cluster-signoff: $(CLUSTER)/final.gds $(CLUSTER)/final.odb
-	signoff run signoff/emu_cluster.toml --out build/cluster_backend/so_cluster -j $(THREADS)
+	signoff run signoff/emu_cluster.toml -j $(THREADS)

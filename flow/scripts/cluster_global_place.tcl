@@ -7,18 +7,7 @@ source flow/scripts/libraries.tcl
 read_liberty build/emu_tile/emu_tile_SS.lib
 read_constraints constraints/port_drive.sdc constraints/emu_cluster_flow.sdc constraints/cluster_flow_scan_enable.sdc
 set_routing_layers -signal M2-M7 -clock M2-M7
-source flow/scripts/tile_geometry.tcl
 set_global_routing_layer_adjustment M2-M7 0.25
-
-# The buses to the far tiles cross the nearer ones in each tile's reserved
-# M6 band, which the tile's straps already thin.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "emu_tile"} continue
-  set box [$inst getBBox]
-  set band_y [expr {[ord::dbu_to_microns [$box yMin]] + $band_bottom}]
-  set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] $band_y \
-      [ord::dbu_to_microns [$box xMax]] [expr {$band_y + $band_top - $band_bottom}]] -layer M6 -adjustment 0.1
-}
 
 # ==============================================================================
 # Checks

@@ -1,13 +1,21 @@
 # ==============================================================================
-# cluster_place.tcl : channel repeaters, repair and detailed placement
+# cluster_place.tcl : column scan, channel repeaters, repair and detailed placement
 # ==============================================================================
 source flow/scripts/flow_checks.tcl
 source flow/scripts/placed_reports.tcl
+source flow/scripts/stitch_scan.tcl
+source flow/scripts/stitch_column_scan.tcl
 read_db build/emu_cluster/5_1_global_place.odb
 source flow/scripts/libraries.tcl
 read_liberty build/emu_tile/emu_tile_SS.lib
 read_constraints constraints/port_drive.sdc constraints/emu_cluster_flow.sdc constraints/cluster_flow_scan_enable.sdc
 set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+# The column's flops join the eight chains ahead of the tiles, by location.
+stitch_column_segments
 
 # ==============================================================================
 # Repair

@@ -51,7 +51,10 @@ if {[info exists ::env(CONGESTION_MAP)]} {
     close $file
   }
 
+  # The map shows the capacity that the router worked with.
+  source flow/scripts/route_master.tcl
   read_db $cluster_dir/7_1_grt.odb
+  route_master_begin $::env(TILE_LEF) {} $cluster_dir
   grt::have_routes
   gui::dump_heatmap Routing $reports/congestion_map.csv
   write_heat_map_png $reports/congestion_map.csv $::env(CONGESTION_MAP)
@@ -59,6 +62,7 @@ if {[info exists ::env(CONGESTION_MAP)]} {
 }
 
 source flow/scripts/flow_checks.tcl
+source flow/scripts/route_master.tcl
 set sdc_files      {constraints/port_drive.sdc constraints/emu_cluster_flow.sdc constraints/cluster_flow_scan_enable.sdc}
 read_db $cluster_dir/6_cts.odb
 set block [ord::get_db_block]
@@ -98,8 +102,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # capacity (GRT-0113) and wraps to a huge one, so the layer takes it whole.
 set_global_routing_layer_adjustment M6 0.10
 
+# The router would halve M6 over the tiles (route_master.tcl).
+route_master_begin $::env(TILE_LEF) [list ss $::env(TILE_LIB_SS) ff $::env(TILE_LIB_FF)] $cluster_dir
+
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
-write_db $cluster_dir/7_1_grt.odb
 
 # Overflow stops the stage here, after the database that the map is drawn from.
 proc congestion_markers {file} {
@@ -111,7 +117,11 @@ proc congestion_markers {file} {
 }
 set overflow [congestion_markers $reports/congestion.rpt]
 puts "global route overflow markers: $overflow"
-if {$overflow} { error "global route left $overflow overflowing gcells" }
+if {$overflow} {
+  route_master_end
+  write_db $cluster_dir/7_1_grt.odb
+  error "global route left $overflow overflowing gcells"
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -130,7 +140,11 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 set overflow [congestion_markers $reports/congestion_repair.rpt]
-if {$overflow} { error "global route after repair left $overflow overflowing gcells" }
+if {$overflow} {
+  route_master_end
+  write_db $cluster_dir/7_1_grt.odb
+  error "global route after repair left $overflow overflowing gcells"
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -150,9 +164,13 @@ close $grt_report
 set setup_gate_ps  -50.0
 set hold_gate_ps   0.0
 if {[sta::worst_slack -corner ss -max] < $setup_gate_ps || [sta::worst_slack -corner ff -min] < $hold_gate_ps} {
+  route_master_end
   write_db $cluster_dir/7_1_grt.odb
   error "timing at global route is short of the gate ($setup_gate_ps ps setup, $hold_gate_ps ps hold): see $reports/grt_timing.txt"
 }
+
+# The tiles' true abstract for the rest.
+route_master_end
 
 # ==============================================================================
 # Antennas

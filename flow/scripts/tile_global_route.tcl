@@ -1,5 +1,5 @@
 # ==============================================================================
-# tile_route.tcl : tile global route, repair and detailed route
+# tile_global_route.tcl : tile global route, repair and antennas
 # ==============================================================================
 source flow/scripts/flow_checks.tcl
 set tile_dir       [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : "build/emu_tile"}]
@@ -80,11 +80,3 @@ check_placement -verbose
 write_guides $tile_dir/route.guide
 write_db $tile_dir/7_1_grt.odb
 
-# ==============================================================================
-# Detailed route
-# ==============================================================================
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $tile_dir/maze.log \
-    -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/route_antennas.rpt
-
-write_db $tile_dir/7_route.odb

@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# ============================================================================
+# flat_timing.sh : flat timing across both levels, SS and FF, three modes
+# ============================================================================
+# usage: flat_timing.sh [-b] [-o OUT]
+#   -o   report folder (default build/flat_timing)
+#   -b   bad input: tile 3 without its SPEF, which must fail
+# Runs scripts/timing/flat_timing.tcl in sta for func, shift and shift_free
+# (shift with scan_en left free) at SS and FF, two at a time, on the final
+# netlists and SPEF of build/emu_tile and build/emu_cluster. Prints one
+# PASS or FAIL line a run and a table in OUT/summary.txt. A run fails on
+# negative setup or hold slack or any unannotated driver; a missing tool or
+# file, a crash, a time-out or a missing result line is a FAIL too.
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=build/flat_timing
+bad=0
+while getopts "bo:" option; do
+  case $option in
+    b) bad=1 ;;
+    o) out=$OPTARG ;;
+    *) echo "usage: $0 [-b] [-o OUT]" >&2; exit 2 ;;
+  esac
+done
+[ $bad -eq 1 ] && out=${out}_bad
+
+fail() {
+  echo "FLAT TIMING FAIL: $*" >&2
+  exit 1
+}
+
+command -v sta > /dev/null || fail "sta is not installed"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+for file in build/emu_tile/final.v build/emu_tile/final.spef build/emu_cluster/final.v build/emu_cluster/final.spef; do
+  [ -s "$file" ] || fail "missing $file"
+done
+
+rm -rf "$out"
+mkdir -p "$out"
+runs=()
+for mode in func shift shift_free; do
+  for corner in SS FF; do
+    runs+=("$mode $corner")
+  done
+done
+[ $bad -eq 1 ] && runs=("func SS")
+
+# One run: its log holds the FLAT lines.
+run() {
+  local mode=$1 corner=$2 dir=$out/$1_$2
+  mkdir -p "$dir"
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_TILE_DIR=build/emu_tile \
+    FLAT_CLUSTER_DIR=build/emu_cluster FLAT_SKIP_SPEF=$([ $bad -eq 1 ] && echo u_tile_3) \
+    timeout 3600 sta -no_init -no_splash -exit scripts/timing/flat_timing.tcl > "$dir/sta.log" 2>&1
+  echo $? > "$dir/rc"
+}
+
+pids=()
+for entry in "${runs[@]}"; do
+  run $entry &
+  pids+=($!)
+  if [ ${#pids[@]} -ge 2 ]; then wait "${pids[0]}"; pids=("${pids[@]:1}"); fi
+done
+wait
+
+failures=0
+{
+  printf "%-10s %-6s %12s %12s %12s %12s %8s\n" mode corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unannot
+  for entry in "${runs[@]}"; do
+    set -- $entry
+    dir=$out/$1_$2
+    value() { sed -n "s/^FLAT $1 $2 $3 //p" "$dir/sta.log" | head -1; }
+    rc=$(cat "$dir/rc" 2>/dev/null || echo none)
+    wns=$(value $1 $2 setup_wns_ps); tns=$(value $1 $2 setup_tns_ps)
+    hwns=$(value $1 $2 hold_wns_ps); htns=$(value $1 $2 hold_tns_ps)
+    unannot=$(value $1 $2 unannotated_drivers)
+    printf "%-10s %-6s %12s %12s %12s %12s %8s\n" "$1" "$2" "${wns:-?}" "${tns:-?}" "${hwns:-?}" "${htns:-?}" "${unannot:-?}"
+  done
+} > "$out/summary.txt"
+cat "$out/summary.txt"
+
+for entry in "${runs[@]}"; do
+  set -- $entry
+  dir=$out/$1_$2
+  rc=$(cat "$dir/rc" 2>/dev/null || echo none)
+  line() { sed -n "s/^FLAT $1 $2 $3 //p" "$dir/sta.log" | head -1; }
+  wns=$(line $1 $2 setup_wns_ps); hwns=$(line $1 $2 hold_wns_ps); unannot=$(line $1 $2 unannotated_drivers)
+  if [ "$rc" != 0 ] || ! grep -q "^FLAT $1 $2 done" "$dir/sta.log"; then
+    echo "FAIL flat $1 $2: sta stopped (exit $rc), see $dir/sta.log"; failures=$((failures + 1)); continue
+  fi
+  if [ -z "$wns" ] || [ -z "$hwns" ] || [ -z "$unannot" ]; then
+    echo "FAIL flat $1 $2: a result line is missing in $dir/sta.log"; failures=$((failures + 1)); continue
+  fi
+  verdict=PASS
+  [ "$unannot" != 0 ] && verdict=FAIL
+  awk -v s="$wns" -v h="$hwns" 'BEGIN { exit !(s < 0 || h < 0) }' && verdict=FAIL
+  echo "$verdict flat $1 $2: setup $wns ps, hold $hwns ps, $unannot unannotated drivers"
+  [ $verdict = FAIL ] && failures=$((failures + 1))
+done
+[ $failures -eq 0 ] || exit 1
