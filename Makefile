@@ -159,7 +159,7 @@ $(CLUSTER)/5_1_global_place.odb: $(CLUSTER)/4_scan.odb \
 cluster-place: $(CLUSTER)/5_place.odb
 
 $(CLUSTER)/5_place.odb: $(CLUSTER)/5_1_global_place.odb $(call stamp,flow/scripts/cluster_place.tcl flow/scripts/placed_reports.tcl \
-        flow/scripts/stitch_scan.tcl flow/scripts/stitch_column_scan.tcl)
+        flow/scripts/stitch_scan.tcl flow/scripts/stitch_column_scan.tcl flow/scripts/bus_repeaters.tcl flow/scripts/dangling_ties.tcl)
 	$(call run_stage,$(CLUSTER)/logs/5_place.log,flow/scripts/cluster_place.tcl)
 
 cluster-picture: $(CLUSTER)/emu_cluster_placed.png
@@ -229,3 +229,25 @@ early-signoff: $(TILE)/5_place.odb $(CLUSTER)/1_synth.odb
 # ==============================================================================
 include flow/backend.mk
 include flow/cluster_backend.mk
+
+# ==============================================================================
+# Sign-off of both levels
+# ==============================================================================
+# Builds both levels to GDS and their views, runs sign-off on the tile and
+# then the cluster, each whole, and the project's own layout checks. Every
+# step runs even after an earlier one fails; the target fails if any did.
+.PHONY: signoff layout-checks
+
+signoff:
+	$(MAKE) tile-backend
+	-$(MAKE) tile-signoff
+	$(MAKE) cluster-backend
+	-$(MAKE) cluster-signoff
+	-$(MAKE) layout-checks
+	grep -h "^SIGNOFF" build/signoff/emu_tile/*.log build/signoff/emu_cluster/*.log 2>/dev/null || true
+	test "$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/emu_tile/report.json)" = PASS
+	test "$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/emu_cluster/report.json)" = PASS
+	scripts/layout_checks.sh > /dev/null
+
+layout-checks: $(TILE)/final.odb $(CLUSTER)/final.odb
+	scripts/layout_checks.sh

@@ -4,7 +4,7 @@
 # Included by the root Makefile, which gives TILE, THREADS, OPENROAD,
 # run_stage, stamp and TILE_SDC.
 
-.PHONY: tile-backend tile-cts tile-global-route tile-route tile-final tile-gds tile-routed-picture \
+.PHONY: tile-backend tile-cts tile-global-route tile-grt-views tile-route tile-final tile-gds tile-routed-picture \
         tile-congestion-map tile-final-views tile-signoff
 
 PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
@@ -17,7 +17,7 @@ TILE_GDS_CELLS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                     $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 TILE_VIEW_FILES  := $(addprefix $(TILE)/views/,emu_tile.lef emu_tile.v emu_tile_ss.lib emu_tile_tt.lib emu_tile_ff.lib)
 
-tile-backend: tile-gds tile-routed-picture tile-congestion-map tile-final-views
+tile-backend: tile-grt-views tile-gds tile-routed-picture tile-congestion-map tile-final-views
 
 # ==============================================================================
 # Clock tree, routing and finish
@@ -40,7 +40,7 @@ $(TILE)/7_route.odb: $(TILE)/7_1_grt.odb $(call stamp,flow/scripts/tile_detail_r
 tile-final: $(TILE)/final.odb
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/7_route.odb \
-        $(call stamp,flow/scripts/tile_finish.tcl)
+        $(call stamp,flow/scripts/tile_finish.tcl flow/scripts/dangling_ties.tcl)
 	$(call run_stage,$(TILE)/logs/8_finish.log,flow/scripts/tile_finish.tcl)
 
 # ==============================================================================
@@ -75,6 +75,21 @@ $(TILE)/pin_channel_congestion.png: $(TILE)/7_1_grt.odb $(call stamp,flow/script
 	VIEW=congestion QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
 	    flow/scripts/tile_views.tcl > $(TILE)/logs/congestion_map.log 2>&1
 	test -s $@
+
+# ==============================================================================
+# Views of the global-routed tile
+# ==============================================================================
+# For the cluster's clock tree and routing, one session for each view.
+tile-grt-views: $(addprefix $(TILE)/views_grt/,emu_tile.lef emu_tile_ss.lib emu_tile_ff.lib)
+
+$(TILE)/views_grt/emu_tile.lef: $(TILE)/7_1_grt.odb $(call stamp,flow/scripts/tile_views.tcl)
+	@mkdir -p $(TILE)/views_grt
+	VIEW=abstract VIEW_SOURCE=grt $(call run_stage,$(TILE)/logs/views_grt_abstract.log,flow/scripts/tile_views.tcl)
+
+$(TILE)/views_grt/emu_tile_%.lib: $(TILE)/7_1_grt.odb \
+        $(call stamp,flow/scripts/tile_views.tcl constraints/emu_tile_flow.sdc)
+	@mkdir -p $(TILE)/views_grt
+	VIEW=$(shell echo $* | tr a-z A-Z) VIEW_SOURCE=grt $(call run_stage,$(TILE)/logs/views_grt_$*.log,flow/scripts/tile_views.tcl)
 
 # ==============================================================================
 # Views

@@ -9,14 +9,18 @@
 
 CLUSTER_KIT      := $(FLOW_HOME)/platforms/asap7
 
-# The routed tile's views. The stamps follow their content without making
-# them targets here, so that a cluster stage never starts the tile's flow.
+# The tile's views. The cluster's clock tree and routing start from the
+# views of the tile's global-routed database (views_grt), so that they run
+# while the tile is detail-routed; the GDS and sign-off read the routed
+# tile's views. The stamps follow their content without making them targets
+# here, so that a cluster stage never starts the tile's flow.
 TILE_VIEW_LEF    ?= $(TILE)/views/emu_tile.lef
-TILE_VIEW_SS     ?= $(TILE)/views/emu_tile_ss.lib
-TILE_VIEW_FF     ?= $(TILE)/views/emu_tile_ff.lib
 TILE_FINAL_GDS   ?= $(TILE)/final.gds
-TILE_VIEW_STAMPS  = $(call stamp,$(TILE_VIEW_SS) $(TILE_VIEW_FF))
-CLUSTER_VIEWS     = TILE_LIB_SS=$(TILE_VIEW_SS) TILE_LIB_FF=$(TILE_VIEW_FF) TILE_LEF=$(TILE_VIEW_LEF)
+TILE_BUILD_LEF   ?= $(TILE)/views_grt/emu_tile.lef
+TILE_BUILD_SS    ?= $(TILE)/views_grt/emu_tile_ss.lib
+TILE_BUILD_FF    ?= $(TILE)/views_grt/emu_tile_ff.lib
+TILE_VIEW_STAMPS  = $(call stamp,$(TILE_BUILD_SS) $(TILE_BUILD_FF))
+CLUSTER_VIEWS     = TILE_LIB_SS=$(TILE_BUILD_SS) TILE_LIB_FF=$(TILE_BUILD_FF) TILE_LEF=$(TILE_BUILD_LEF)
 
 CLUSTER_LEFS     := $(CLUSTER_KIT)/lef/asap7_tech_1x_201209.lef \
                     $(CLUSTER_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

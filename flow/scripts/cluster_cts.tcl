@@ -325,7 +325,7 @@ report_worst_slack -min -digits 1
 # ==============================================================================
 # The hold margin covers flat timing across the levels, which read hold a
 # few ps worse than the tile's view.
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring

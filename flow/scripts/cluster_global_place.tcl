@@ -45,7 +45,10 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 # Global placement
 # ==============================================================================
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# The timing-driven pass's buffers are not kept (-keep_resize_below_overflow
+# 0): they join no fence and landed across the channels, so that the far
+# tiles' nets ran back and forth (run r09). Repair comes after the fence.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_left 1 -pad_right 1
 
 # The fence has set the column's global placement. Legalisation, repair and
 # the clock tree then work without it, since the legaliser cannot place the

@@ -5,6 +5,8 @@ source flow/scripts/flow_checks.tcl
 source flow/scripts/placed_reports.tcl
 source flow/scripts/stitch_scan.tcl
 source flow/scripts/stitch_column_scan.tcl
+source flow/scripts/bus_repeaters.tcl
+source flow/scripts/dangling_ties.tcl
 read_db build/emu_cluster/5_1_global_place.odb
 source flow/scripts/libraries.tcl
 read_liberty build/emu_tile/emu_tile_SS.lib
@@ -16,14 +18,18 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # ==============================================================================
 # The column's flops join the eight chains ahead of the tiles, by location.
 stitch_column_segments
+remove_dangling_ties
 
 # ==============================================================================
 # Repair
 # ==============================================================================
-# The nets to the far tiles run up to 600 um; repair_design puts their
-# repeaters in the channels, the only rows between the tiles.
+# The nets to the far tiles run up to 600 um. Their repeaters go in the
+# channels at band height (bus_repeaters.tcl); repair_design adds what the
+# other nets need.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+insert_bus_repeaters BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
 repair_design
 
 # ==============================================================================
@@ -31,7 +37,7 @@ repair_design
 # ==============================================================================
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 

@@ -133,7 +133,7 @@ report_tns -digits 1
 # ==============================================================================
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose

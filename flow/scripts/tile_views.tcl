@@ -62,7 +62,17 @@ if {$view eq "congestion"} {
   exit
 }
 
-read_db $tile_dir/final.odb
+# VIEW_SOURCE=grt writes the timing views from the global-routed database
+# with its global-route parasitics, into views_grt: the cluster's clock tree
+# and routing start from them while the tile is detail-routed.
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
+if {$source eq "grt"} {
+  set views $tile_dir/views_grt
+  file mkdir $views
+  read_db $tile_dir/7_1_grt.odb
+} else {
+  read_db $tile_dir/final.odb
+}
 set block [ord::get_db_block]
 
 if {$view eq "abstract"} {
@@ -111,7 +121,13 @@ read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 set ::clock_tree_built 1
 read_sdc constraints/emu_tile_flow.sdc
 set_propagated_clock [all_clocks]
-read_spef $tile_dir/final.spef
+if {$source eq "grt"} {
+  source $platform_dir/setRC.tcl
+  if {![grt::have_routes]} { error "7_1_grt.odb holds no global route" }
+  estimate_parasitics -global_routing
+} else {
+  read_spef $tile_dir/final.spef
+}
 
 report_clock_min_period
 write_timing_model -library_name emu_tile_[string tolower $view] -cell_name emu_tile \

@@ -1,0 +1,81 @@
+# ==============================================================================
+# bus_repeaters.tcl : repeaters for the far tiles' buses, in the channels
+# ==============================================================================
+# The buses between the column and tiles 1 to 3 of each row cross the
+# nearer tiles in the reserved M6 band (specification section 7). Each
+# two-pin net between the column and a far tile gets a repeater in every
+# channel that it crosses, at its tile pin's height, so that each segment
+# runs straight along the band. Left to repair_design, the repeaters landed
+# wherever the Steiner tree put them and were legalized into the middle
+# channel or the channels off the band, and the global router then started
+# from 110,000 overflows over the tiles (run r09). Timing repair at the
+# cluster runs with -skip_buffer_removal so that they stay; set_dont_touch
+# would stop repair_design and hold repair from buffering before them
+# (RSZ-3006).
+proc insert_bus_repeaters {cell} {
+  set block [ord::get_db_block]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "emu_tile"} { lappend tiles $inst }
+  }
+  # Tile columns west to east, and the channels' middles: channel k lies
+  # west of column k.
+  set lefts [lsort -unique -integer [lmap inst $tiles { [$inst getBBox] xMin }]]
+  if {[llength $lefts] != 4} { error "expected four tile columns, found [llength $lefts]" }
+  set tile_width [[lindex $tiles 0] getBBox]
+  set tile_width [expr {[$tile_width xMax] - [$tile_width xMin]}]
+  set channel_x {}
+  for {set k 1} {$k < 4} {incr k} {
+    set west_edge [expr {[lindex $lefts [expr {$k - 1}]] + $tile_width}]
+    lappend channel_x [expr {($west_edge + [lindex $lefts $k]) / 2}]
+  }
+
+  set inserted 0
+  set skipped 0
+  set repeaters {}
+  foreach inst $tiles {
+    set column [lsearch -exact $lefts [[$inst getBBox] xMin]]
+    if {$column < 1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set name [[$iterm getMTerm] getName]
+      if {[string match scan_* $name] || $name eq "clk"} continue
+      set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+      if {[llength $others] != 1 || [llength [$net getBTerms]]} { incr skipped; continue }
+      set other [lindex $others 0]
+      if {[[$other getInst] isBlock]} { incr skipped; continue }
+      set box [$iterm getBBox]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      # Channels 1 to column-1 lie between the column and this tile. An
+      # input is repeated from the tile outward, an output from the column
+      # outward, so that each new repeater drives the last one.
+      set channels [lrange $channel_x 0 [expr {$column - 2}]]
+      if {![llength $channels]} continue
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+        set order [lreverse $channels]
+      } else {
+        set load $other
+        set order $channels
+      }
+      foreach x $order {
+        set tag [regsub -all {\W} "[$inst getName]_${name}_[expr {round([ord::dbu_to_microns $x])}]" _]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [$load getName]] \
+            -location [list [ord::dbu_to_microns $x] $y] -buffer_name bus_rep_$tag -net_name bus_rep_$tag
+        # insert_buffer may add a number to the name: the repeater is the
+        # load's new driver.
+        set driver [[$load getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match *bus_rep_$tag* [[$driver getInst] getName]]} {
+          error "insert_buffer made no bus_rep_$tag"
+        }
+        set repeater [$driver getInst]
+        lappend repeaters [$repeater getName]
+        set load [$repeater findITerm A]
+        incr inserted
+      }
+    }
+  }
+  puts "bus repeaters: $inserted inserted, $skipped tile pins not on a two-pin net to the column"
+  return $repeaters
+}

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ============================================================================
+# layout_checks.sh : the project's own checks on the routed levels
+# ============================================================================
+# usage: layout_checks.sh
+# Runs each check on the final databases and, where it has one, its bad
+# input, which must fail. Writes one line a check to build/layout_checks.txt
+# and exits non-zero if any check failed or a bad input passed. The checks
+# go on after a failure, so that every figure is written.
+
+set -uo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+summary=build/layout_checks.txt
+logs=build/layout_checks
+mkdir -p "$logs"
+: > "$summary"
+failures=0
+
+# check NAME EXPECT COMMAND...: EXPECT is pass (a real run) or fail (a bad input)
+check() {
+  local name=$1 expect=$2 code=0
+  shift 2
+  "$@" > "$logs/$name.log" 2>&1 || code=$?
+  local last
+  last=$(grep -E 'PASS|FAIL' "$logs/$name.log" | tail -1)
+  if [ "$expect" = pass ]; then
+    if [ $code -eq 0 ]; then echo "PASS $name: $last" >> "$summary"
+    else echo "FAIL $name: $last (exit $code, see $logs/$name.log)" >> "$summary"; failures=$((failures + 1)); fi
+  else
+    if [ $code -ne 0 ]; then echo "PASS $name: the bad input fails as it should" >> "$summary"
+    else echo "FAIL $name: the bad input passed (see $logs/$name.log)" >> "$summary"; failures=$((failures + 1)); fi
+  fi
+}
+
+check scan_shift_tile      pass scripts/scan/scan_shift.sh build/emu_tile/final.odb
+check scan_shift_cluster   pass scripts/scan/scan_shift.sh -t build/emu_tile/final.odb build/emu_cluster/final.odb
+check targets_tile         pass scripts/targets/targets.sh -d build/emu_tile/final.odb utilization slvt_share port_skew
+check ir_drop              pass scripts/targets/targets.sh -d build/emu_tile/final.odb -c build/emu_cluster/final.odb ir_drop
+check shift_hold_ff        pass scripts/timing/tile_shift_hold.sh
+check shift_hold_ff_bad    fail scripts/timing/tile_shift_hold.sh -b
+check flat_timing          pass scripts/timing/flat_timing.sh
+check flat_timing_bad      fail scripts/timing/flat_timing.sh -b
+check latency              pass scripts/verify/latency.sh
+check reset_x              pass scripts/verify/reset_x.sh
+
+cat "$summary"
+[ $failures -eq 0 ]
