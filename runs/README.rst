@@ -22,6 +22,8 @@ r04   emu_tile      global route (trial)       -15.9       -180.5     -13.5     
 r05   emu_cluster   placement, 836 x 386 um    +0.8        0          +33.1     -         -      -
 r06   emu_tile      clock tree                 +5.4        0          +13.7     -         -      -
 r07   emu_cluster   global route (trial)       -439        -25,100    +13.1     188,358   -      -
+r08   emu_cluster   global route (trial)       -           -          -         5         -      -
+r09   emu_cluster   placement, bus repeaters   -157.6      -157.6     +38.9     -         -      -
 ====  ============  =========================  ==========  =========  ========  ========  =====  ==========
 
 Records:
@@ -38,3 +40,7 @@ Records:
 * ``r06_tile_cts.rst``: the tile's clock tree on the current placement.
 * ``r07_cluster_route_trial.rst``: the cluster's clock tree and a global
   route that does not converge.
+* ``r08_cluster_band_capacity.rst``: the global router halves M6 over the
+  tiles; a routing-only copy of the tile's abstract gives the band back.
+* ``r09_cluster_bus_repeaters.rst``: the column's flops join the chains,
+  and the far tiles' buses get repeaters in the channels at band height.

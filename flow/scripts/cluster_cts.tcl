@@ -27,11 +27,15 @@ foreach {corner tag} {ss SS ff FF} {
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 read_constraints {*}$sdc_files
-set_routing_layers -signal M2-M7 -clock M2-M7
+# The clock's inner nets (the trunk and the branch trees above their leaves)
+# route on M5 to M7. Left on M2 to M7, the router put the trunk low and the
+# tiles' clk pins arrived 230 ps later at global route than the tree had
+# planned, against column registers that moved little (run r10).
+set_routing_layers -signal M2-M7 -clock M5-M7
 
-# The column tree runs on M5 (19 ohm/um), not at the platform's 51 ohm/um
-# estimate; the trunk runs east on M6.
-set_wire_rc -clock -layer M5
+# The trunk runs east on M6 (11.9 ohm/um) with M5 and M7 between, not at
+# the platform's 51 ohm/um estimate.
+set_wire_rc -clock -layer M6
 
 # ==============================================================================
 # Tile insertion delay

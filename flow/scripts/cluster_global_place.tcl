@@ -28,8 +28,10 @@ repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 # The column's logic is held in the west 40 um beside its ports. Left free,
 # the placer spread it along the channels toward the tiles, which stretched
 # every net from the AHB-Lite port and scan_en over the whole cluster. The
-# lockup latches stay free, so that each sits between the two tiles whose
-# chains it joins.
+# lockup latches of hops 0 to 3 stay free, so that each sits between the two
+# tiles whose chains it joins. Hop 4 drives scan_out: in the column, its
+# latch takes the long wire from the row's last tile on its input, which has
+# a whole cycle, and not on its output, which has half of one (run r10).
 set block          [ord::get_db_block]
 set column_width   40.0
 set column         [odb::dbRegion_create $block column]
@@ -38,7 +40,7 @@ set column_group   [odb::dbGroup_create $column column]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
-  if {[string match g_chain* [$inst getName]]} continue
+  if {[string match g_chain* [$inst getName]] && ![string match {g_chain*g_hop??4??*} [$inst getName]]} continue
   $column_group addInst $inst
 }
 

@@ -93,7 +93,7 @@ set_propagated_clock [all_clocks]
 # Signals end at M7; M8 and M9 carry only the mesh. Over each tile, M1 to M5
 # and M6 outside the reserved band are the tile's (its abstract's
 # obstructions); the far tiles' buses cross the band on M6 and M7.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # M6 keeps a small adjustment (DR-9): over the tiles it is open only in
