@@ -9,7 +9,7 @@ THREADS      := 8
 OPENROAD     := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # A stage writes its own log; on failure the log's tail is shown.
-run_stage     = $(OPENROAD) -log $(1) $(2) > /dev/null || { tail -n 20 $(1); exit 1; }
+run_stage     = $(OPENROAD) -log $(1) $(2) > $(1).out 2>&1 || { tail -n 20 $(1).out; exit 1; }
 
 TILE         := build/emu_tile
 CLUSTER      := build/emu_cluster

@@ -4,7 +4,7 @@
 # Included by the root Makefile, which gives TILE, CLUSTER, THREADS, OPENROAD,
 # run_stage, stamp and CLUSTER_SDC.
 
-.PHONY: cluster-backend cluster-cts cluster-route cluster-final cluster-gds \
+.PHONY: cluster-backend cluster-cts cluster-global-route cluster-route cluster-final cluster-gds \
         cluster-congestion-map cluster-routed-picture cluster-signoff
 
 CLUSTER_KIT      := $(FLOW_HOME)/platforms/asap7
@@ -39,11 +39,17 @@ $(CLUSTER)/6_cts.odb: $(CLUSTER)/5_place.odb $(TILE_VIEW_STAMPS) \
         $(call stamp,flow/scripts/cluster_cts.tcl $(CLUSTER_SDC))
 	$(CLUSTER_VIEWS) $(call run_stage,$(CLUSTER)/logs/6_cts.log,flow/scripts/cluster_cts.tcl)
 
+cluster-global-route: $(CLUSTER)/7_1_grt.odb
+
 cluster-route: $(CLUSTER)/7_route.odb
 
-# Global route stops the stage on overflow, after writing 7_1_grt.odb.
-$(CLUSTER)/7_route.odb: $(CLUSTER)/6_cts.odb $(call stamp,flow/scripts/cluster_route.tcl flow/scripts/route_master.tcl)
-	$(CLUSTER_VIEWS) $(call run_stage,$(CLUSTER)/logs/7_route.log,flow/scripts/cluster_route.tcl)
+# Global route stops the stage on overflow or timing short of its gate,
+# after writing 7_1_grt.odb, which make then deletes.
+$(CLUSTER)/7_1_grt.odb: $(CLUSTER)/6_cts.odb $(call stamp,flow/scripts/cluster_global_route.tcl flow/scripts/route_master.tcl)
+	$(CLUSTER_VIEWS) $(call run_stage,$(CLUSTER)/logs/7_1_grt.log,flow/scripts/cluster_global_route.tcl)
+
+$(CLUSTER)/7_route.odb: $(CLUSTER)/7_1_grt.odb $(call stamp,flow/scripts/cluster_detail_route.tcl)
+	$(call run_stage,$(CLUSTER)/logs/7_route.log,flow/scripts/cluster_detail_route.tcl)
 
 cluster-final: $(CLUSTER)/final.odb
 
@@ -75,9 +81,9 @@ $(CLUSTER)/final.gds: $(CLUSTER)/final.def $(CLUSTER)/klayout.lyt $(call stamp,$
 # ==============================================================================
 cluster-congestion-map: $(CLUSTER)/reports/emu_cluster_congestion.png
 
-$(CLUSTER)/reports/emu_cluster_congestion.png: $(CLUSTER)/7_route.odb
+$(CLUSTER)/reports/emu_cluster_congestion.png: $(CLUSTER)/7_1_grt.odb
 	$(CLUSTER_VIEWS) CONGESTION_MAP=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
-	    flow/scripts/cluster_route.tcl > $(CLUSTER)/logs/congestion_map.log 2>&1
+	    flow/scripts/cluster_global_route.tcl > $(CLUSTER)/logs/congestion_map.log 2>&1
 	test -s $@ && test $$(stat -c %s $@) -lt 300000
 
 cluster-routed-picture: $(CLUSTER)/reports/emu_cluster_routed.png

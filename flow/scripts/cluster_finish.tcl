@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # Fill
 # ==============================================================================
 # Fillers only: decap cells added after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -47,7 +47,7 @@ set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
-      lappend physical_only $master
+      lappend physical_only [$master getName]
     }
   }
 }
@@ -84,13 +84,6 @@ report_checks -corner ss -path_delay max -through $tile3_out -format full_clock_
 report_checks -corner ff -path_delay min -to $tile3_in -format full_clock_expanded -digits 1 >> $tile3
 report_checks -corner ff -path_delay min -through $tile3_out -format full_clock_expanded -digits 1 >> $tile3
 
-# Signal wire length from the routed database
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { set wire_length [expr {$wire_length + [$wire getLength]}] }
-}
 
 # Router markers, as detailed_route left them
 set markers 0
@@ -119,7 +112,6 @@ foreach corner {ss ff} {
   puts $summary [format "%s_hold_tns_ps        %.1f" $corner [sta::total_negative_slack -corner $corner -min]]
 }
 puts $summary "router_markers       $markers"
-puts $summary [format "wire_length_um       %.0f" [ord::dbu_to_microns $wire_length]]
 puts $summary ""
 worst_paths $summary ss max "setup endpoints"
 worst_paths $summary ff min "hold endpoints"

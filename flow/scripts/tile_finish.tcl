@@ -14,8 +14,9 @@ remove_dangling_ties
 # ==============================================================================
 # Fill
 # ==============================================================================
-# Fillers only: decap cells added after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers only, in both flavours (a gap beside an SLVT cell takes an SLVT
+# filler): decap cells added after routing can break spacing to wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -52,7 +53,7 @@ set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
-      lappend physical_only $master
+      lappend physical_only [$master getName]
     }
   }
 }
@@ -80,13 +81,6 @@ report_checks -corner ff -path_delay max -group_path_count 1 -digits 1 >> $timin
 report_checks -corner ss -path_delay min -group_path_count 1 -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
-# Signal wire length from the routed database
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { set wire_length [expr {$wire_length + [$wire getLength]}] }
-}
 
 # Router markers, as detailed_route left them
 set markers 0
@@ -118,7 +112,6 @@ foreach corner {ss ff} {
   puts $summary [format "%s_hold_tns_ps        %.1f" $corner [sta::total_negative_slack -corner $corner -min]]
 }
 puts $summary "router_markers       $markers"
-puts $summary [format "wire_length_um       %.0f" [ord::dbu_to_microns $wire_length]]
 puts $summary "band_m6_signal_wires $band_wires"
 puts $summary ""
 foreach {corner delay label} {ss max setup ff min hold} {
