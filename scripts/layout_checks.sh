@@ -33,6 +33,8 @@ check() {
   fi
 }
 
+check scan_in_false_path  pass scripts/checks/scan_in_paths.sh
+check scan_in_false_bad    fail scripts/checks/scan_in_paths.sh -b
 check scan_shift_tile      pass scripts/scan/scan_shift.sh build/emu_tile/final.odb
 check scan_shift_cluster   pass scripts/scan/scan_shift.sh -t build/emu_tile/final.odb build/emu_cluster/final.odb
 check targets_tile         pass scripts/targets/targets.sh -d build/emu_tile/final.odb utilization slvt_share port_skew
