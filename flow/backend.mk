@@ -4,7 +4,7 @@
 # Included by the root Makefile, which gives TILE, THREADS, OPENROAD,
 # run_stage, stamp and TILE_SDC.
 
-.PHONY: tile-backend tile-cts tile-global-route tile-grt-views tile-route tile-final tile-gds tile-routed-picture \
+.PHONY: tile-backend tile-cts tile-global-route tile-grt-views tile-route tile-eco tile-final tile-gds tile-routed-picture \
         tile-congestion-map tile-final-views tile-signoff
 
 PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
@@ -37,6 +37,14 @@ tile-route: $(TILE)/7_route.odb
 $(TILE)/7_route.odb: $(TILE)/7_1_grt.odb $(call stamp,flow/scripts/tile_detail_route.tcl)
 	$(call run_stage,$(TILE)/logs/7_route.log,flow/scripts/tile_detail_route.tcl)
 
+# Timing repair on the routed tile, with its own extraction. Not in the
+# chain yet: its first trial's detailed route ran out of memory (run r10),
+# so the finish reads 7_route.odb.
+tile-eco: $(TILE)/7_2_eco.odb
+
+$(TILE)/7_2_eco.odb: $(TILE)/7_route.odb $(call stamp,flow/scripts/tile_eco.tcl $(TILE_SDC))
+	$(call run_stage,$(TILE)/logs/7_2_eco.log,flow/scripts/tile_eco.tcl)
+
 tile-final: $(TILE)/final.odb
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/7_route.odb \
@@ -63,8 +71,8 @@ $(TILE)/final.gds: $(TILE)/final.def $(TILE)/klayout.lyt
 
 tile-routed-picture: $(TILE)/emu_tile_routed.png
 
-$(TILE)/emu_tile_routed.png: $(TILE)/final.odb flow/scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_FILE=$@ PICTURE_POWER=false PICTURE_RESOLUTION=0.25 \
+$(TILE)/emu_tile_routed.png: $(TILE)/7_route.odb flow/scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_FILE=$@ PICTURE_POWER=false PICTURE_DENSITY=false PICTURE_NETS=true PICTURE_RESOLUTION=0.45 \
 	    openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/scripts/layout_picture.tcl \
 	    > $(TILE)/logs/routed_picture.log 2>&1
 	test -s $@ && test $$(stat -c %s $@) -lt 300000

@@ -89,7 +89,7 @@ $(CLUSTER)/reports/emu_cluster_congestion.png: $(CLUSTER)/7_1_grt.odb
 cluster-routed-picture: $(CLUSTER)/reports/emu_cluster_routed.png
 
 $(CLUSTER)/reports/emu_cluster_routed.png: $(CLUSTER)/final.odb flow/scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_FILE=$@ PICTURE_POWER=false PICTURE_DENSITY=false PICTURE_RESOLUTION=1.0 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_FILE=$@ PICTURE_POWER=false PICTURE_DENSITY=false PICTURE_NETS=true PICTURE_RESOLUTION=1.0 \
 	    openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/scripts/layout_picture.tcl \
 	    > $(CLUSTER)/logs/routed_picture.log 2>&1
 	test -s $@ && test $$(stat -c %s $@) -lt 300000

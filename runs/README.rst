@@ -24,7 +24,12 @@ r06   emu_tile      clock tree                 +5.4        0          +13.7     
 r07   emu_cluster   global route (trial)       -439        -25,100    +13.1     188,358   -      -
 r08   emu_cluster   global route (trial)       -           -          -         5         -      -
 r09   emu_cluster   placement, bus repeaters   -157.6      -157.6     +38.9     -         -      -
+r10   emu_tile      routed, GDS, sign-off      -30.7       -60.8      -4.1      0         clean  52.7
+r11   emu_cluster   global route               -47.0 (1)   -1,906.9   +1.6      0         -      -
 ====  ============  =========================  ==========  =========  ========  ========  =====  ==========
+
+(1) without the scan hops into the tiles, which read -176.4 ps in the flow
+and are false in functional sign-off (r11).
 
 Records:
 
@@ -44,3 +49,7 @@ Records:
   tiles; a routing-only copy of the tile's abstract gives the band back.
 * ``r09_cluster_bus_repeaters.rst``: the column's flops join the chains,
   and the far tiles' buses get repeaters in the channels at band height.
+* ``r10_tile_routed.rst``: the tile routed to GDS with its first whole
+  sign-off run (excerpt in ``r10_tile_signoff_excerpt.txt``).
+* ``r11_cluster_cts_grt.rst``: the cluster's clock tree on M5 to M7 and a
+  global route with no overflow.

@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout_picture.tcl : small PNG of a placed database
+# layout_picture.tcl : small PNG of a placed or routed database
 # ==============================================================================
 read_db $::env(PICTURE_DB)
 gui::fit
@@ -11,6 +11,11 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible $::env(PICTURE_POWER)
 gui::set_display_controls "Nets/Ground" visible $::env(PICTURE_POWER)
 gui::set_display_controls "Blockages/*" visible true
+
+# A routed picture shows the signal and clock wires (PICTURE_NETS=true).
+set nets [expr {[info exists ::env(PICTURE_NETS)] ? $::env(PICTURE_NETS) : "false"}]
+gui::set_display_controls "Nets/Signal" visible $nets
+gui::set_display_controls "Nets/Clock" visible $nets
 gui::set_display_controls "Misc/Instances/*" visible true
 
 # At the cluster's scale single cells are below a pixel, so its picture shows

@@ -23,7 +23,6 @@ foreach file [list $tile_dir/final.v $tile_dir/final.spef $cluster_dir/final.v $
 # ==============================================================================
 # Netlists and parasitics
 # ==============================================================================
-source $platform_dir/liberty_suppressions.tcl
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]
@@ -62,11 +61,24 @@ switch $mode {
 set_propagated_clock [all_clocks]
 
 # Every net with a wire must be annotated: a missing SPEF is no pass.
+# Every driver with a load must be annotated: a missing SPEF is no pass.
+# Drivers of nets with no load (unused memory outputs, a leaf buffer left
+# without sinks) have no wire and are not counted.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_all]} {
   error "unparsed parasitic annotation report:\n$annotation"
+}
+set unannotated 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { error "unannotated driver $name not found" }
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $loads] + [llength $ports]} { incr unannotated }
 }
 puts "FLAT $mode $corner unannotated_drivers $unannotated"
 set annotation_file [open $out/annotation.txt w]

@@ -14,7 +14,6 @@ foreach file [list $dir/final.v $dir/final.spef] {
   if {![file exists $file]} { error "missing $file" }
 }
 
-source $platform_dir/liberty_suppressions.tcl
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*]
@@ -30,11 +29,24 @@ read_sdc constraints/emu_tile_shift.sdc
 if {[info exists ::env(HOLD_EXTRA_SDC)] && $::env(HOLD_EXTRA_SDC) ne ""} { read_sdc $::env(HOLD_EXTRA_SDC) }
 set_propagated_clock [all_clocks]
 
+# Every driver with a load must be annotated: a missing SPEF is no pass.
+# Drivers of nets with no load (unused memory outputs, a leaf buffer left
+# without sinks) have no wire and are not counted.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_all]} {
   error "unparsed parasitic annotation report:\n$annotation"
+}
+set unannotated 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { error "unannotated driver $name not found" }
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $loads] + [llength $ports]} { incr unannotated }
 }
 puts "HOLD unannotated_drivers $unannotated"
 puts [format "HOLD hold_wns_ps %.1f" [sta::worst_slack -min]]
