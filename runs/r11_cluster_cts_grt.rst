@@ -62,3 +62,10 @@ the functional sign-off SDC sets them false, with the structure proved on
 the tile's netlist (``scripts/checks/scan_in_paths.sh``). The next misses
 are select bits of tiles 3 and 7 into the column's input stations (-47.0
 ps), the longest buses. Detailed routing started from this database.
+
+The congestion map of this global route (DR-9) is below, drawn with the
+capacity that the router worked with. The reserved bands carry the far
+tiles' buses over tiles 0 to 2 of each row, the channels take their drops
+to the M4 pins, and no gcell is over capacity.
+
+.. image:: emu_cluster_congestion_r11.png

@@ -18,7 +18,7 @@ run for each finding is `doc/design_review.rst`.
 
 ## Targets and measured results
 
-Figures come from the flow and RTL at commit `COMMIT` (the runs named in
+Figures come from the flow and RTL at commit `e10db5f` (the runs named in
 each row; see `runs/`). Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, with 5% OCV and 30 ps setup and 8 ps hold uncertainty.
 
@@ -95,9 +95,12 @@ RTL freeze: the RTL is frozen as of this commit. The tile's die is
 utilization after placement (52.7% routed). Later RTL changes need a
 reason from a report, a review or a failing test.
 
-The global route's congestion at the tile's memory pin channels (DR-6):
+The global route's congestion at the tile's memory pin channels (DR-6),
+and over the cluster's reserved bands (DR-9, run r11):
 
 ![tile pin channel congestion](runs/emu_tile_pin_channel_congestion.png)
+
+![cluster congestion](runs/emu_cluster_congestion_r11.png)
 
 ## Use
 
