@@ -61,7 +61,12 @@ read as half-cycle paths at 1 GHz. In functional mode they carry nothing;
 the functional sign-off SDC sets them false, with the structure proved on
 the tile's netlist (``scripts/checks/scan_in_paths.sh``). The next misses
 are select bits of tiles 3 and 7 into the column's input stations (-47.0
-ps), the longest buses. Detailed routing started from this database.
+ps), the longest buses.
+
+Detailed routing started from this database on 6 threads. Its first
+iteration took 60 min (15.0 GB peak) and left 6,194 markers; the second
+was part way through (4,731 markers at 10%) when the session's runs ended.
+The cluster has no routed database at this commit.
 
 The congestion map of this global route (DR-9) is below, drawn with the
 capacity that the router worked with. The reserved bands carry the far

@@ -43,7 +43,7 @@ for hold, with 5% OCV and 30 ps setup and 8 ps hold uncertainty.
 | scan chains flushed | every chain | 4 tile chains on the routed tile; 8 cluster chains with the column's flops on the placed cluster | `scripts/scan/scan_shift.sh` |
 | bench coverage, lines and branches | 90% | 100% / 100% | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff --only mutants` |
-| cluster routed, GDS, sign-off | - | detailed routing in progress | |
+| cluster routed, GDS, sign-off | - | not done at this commit: detailed routing started, 6,194 markers after its first iteration (60 min on 6 threads) | run r11 |
 | cluster static IR drop | 2.0% | not run on a routed cluster | |
 
 ## Status
