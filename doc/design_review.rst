@@ -15,10 +15,14 @@ and the table below gives each one with its fix and the run that must
 show the fix. Section numbers refer to the Eight-Tile LUT Emulation
 Cluster datasheet. Every bench run named below passes on the RTL, as do
 the four-state reset simulation and the latency measurement (4 cycles on
-all 80 pairs). For DR-6 a first congestion map exists from a trial global
-route of the tile on an earlier placement (run r04, zero overflow at a
-0.10 layer adjustment). The flow runs named for DR-8, DR-9 and DR-10 need
-routed layouts and are not done yet.
+all 80 pairs). For DR-6 the congestion map of the current tile's global
+route is committed (run r10: no overflow at a 0.10 layer adjustment, and
+detailed routing to no marker). For DR-9 the cluster's global route has no
+overflow once the router's halving of M6 over the tiles is taken out (runs
+r08 and r11; map committed). For DR-10 the routed tile's shift-mode hold
+at FF, with no ECO, is +1.3 ps in the project's sta check and -4.1 ps in
+sign-off's shift mode, which keeps the D-pin checks (run r10). DR-8 and
+R2-1 need flat timing on the routed cluster, which is not done yet.
 
 .. list-table::
    :header-rows: 1
