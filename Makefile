@@ -7,6 +7,7 @@ SHELL        := /bin/bash
 
 THREADS      := 8
 OPENROAD     := openroad -exit -no_init -no_splash -threads $(THREADS)
+PYTHON_EXE   ?= python3
 
 # A stage writes its own log; on failure the log's tail is shown.
 run_stage     = $(OPENROAD) -log $(1) $(2) > $(1).out 2>&1 || { tail -n 20 $(1).out; exit 1; }

@@ -408,6 +408,13 @@ the interconnect, which is ``ahb_hreadyout`` whenever the cluster is the
 selected slave. The cluster decodes 256 KB, so the decoder must give it an
 aligned 256 KB region. Every transfer to the cluster must be 32 bits wide.
 
+``scan_en`` must change at least ten periods of the 1.0 GHz clock (10 ns)
+before the next rising edge of ``clk``, both when it falls before a
+capture and when it rises again for the shift. The cluster's paths from
+``scan_en`` are timed over ten cycles on this condition, because the
+enable needs more than one cycle to reach the column's scan flops and the
+eight tiles.
+
 The supplies enter on M9 at feed points on a 50 um pitch for each rail,
 and M8 and M9 over the cluster carry no signals. The cluster's static IR
 drop is held to 2.0% of the supply, and the tile's to 1.0%, out of the 3%

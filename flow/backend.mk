@@ -37,9 +37,9 @@ tile-route: $(TILE)/7_route.odb
 $(TILE)/7_route.odb: $(TILE)/7_1_grt.odb $(call stamp,flow/scripts/tile_detail_route.tcl)
 	$(call run_stage,$(TILE)/logs/7_route.log,flow/scripts/tile_detail_route.tcl)
 
-# Timing repair on the routed tile, with its own extraction. Not in the
-# chain yet: its first trial's detailed route ran out of memory (run r10),
-# so the finish reads 7_route.odb.
+# Timing repair on the routed tile, with its own extraction. Its detailed
+# route needs about as much memory as the tile's own: run it alone or with
+# few threads beside another route.
 tile-eco: $(TILE)/7_2_eco.odb
 
 $(TILE)/7_2_eco.odb: $(TILE)/7_route.odb $(call stamp,flow/scripts/tile_eco.tcl $(TILE_SDC))
@@ -47,7 +47,7 @@ $(TILE)/7_2_eco.odb: $(TILE)/7_route.odb $(call stamp,flow/scripts/tile_eco.tcl 
 
 tile-final: $(TILE)/final.odb
 
-$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/7_route.odb \
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/7_2_eco.odb \
         $(call stamp,flow/scripts/tile_finish.tcl flow/scripts/dangling_ties.tcl)
 	$(call run_stage,$(TILE)/logs/8_finish.log,flow/scripts/tile_finish.tcl)
 
@@ -71,10 +71,10 @@ $(TILE)/final.gds: $(TILE)/final.def $(TILE)/klayout.lyt
 
 tile-routed-picture: $(TILE)/emu_tile_routed.png
 
-$(TILE)/emu_tile_routed.png: $(TILE)/7_route.odb flow/scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_FILE=$@ PICTURE_POWER=false PICTURE_DENSITY=false PICTURE_NETS=true PICTURE_RESOLUTION=0.45 \
-	    openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/scripts/layout_picture.tcl \
-	    > $(TILE)/logs/routed_picture.log 2>&1
+# Drawn from the GDS by KLayout: the OpenROAD GUI leaves the routed tile's
+# picture empty at this cell count.
+$(TILE)/emu_tile_routed.png: $(TILE)/final.gds flow/scripts/gds_picture.py
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $< $@ 600 > $(TILE)/logs/routed_picture.log 2>&1
 	test -s $@ && test $$(stat -c %s $@) -lt 300000
 
 tile-congestion-map: $(TILE)/pin_channel_congestion.png

@@ -55,7 +55,8 @@ cluster-final: $(CLUSTER)/final.odb
 
 $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.spef &: $(CLUSTER)/7_route.odb \
         $(call stamp,flow/scripts/cluster_finish.tcl)
-	$(CLUSTER_VIEWS) $(call run_stage,$(CLUSTER)/logs/8_finish.log,flow/scripts/cluster_finish.tcl)
+	TILE_LIB_SS=$(TILE)/views/emu_tile_ss.lib TILE_LIB_FF=$(TILE)/views/emu_tile_ff.lib \
+	    $(call run_stage,$(CLUSTER)/logs/8_finish.log,flow/scripts/cluster_finish.tcl)
 
 # ==============================================================================
 # GDS
@@ -88,10 +89,8 @@ $(CLUSTER)/reports/emu_cluster_congestion.png: $(CLUSTER)/7_1_grt.odb
 
 cluster-routed-picture: $(CLUSTER)/reports/emu_cluster_routed.png
 
-$(CLUSTER)/reports/emu_cluster_routed.png: $(CLUSTER)/final.odb flow/scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_FILE=$@ PICTURE_POWER=false PICTURE_DENSITY=false PICTURE_NETS=true PICTURE_RESOLUTION=1.0 \
-	    openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/scripts/layout_picture.tcl \
-	    > $(CLUSTER)/logs/routed_picture.log 2>&1
+$(CLUSTER)/reports/emu_cluster_routed.png: $(CLUSTER)/final.gds flow/scripts/gds_picture.py
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $< $@ 900 > $(CLUSTER)/logs/routed_picture.log 2>&1
 	test -s $@ && test $$(stat -c %s $@) -lt 300000
 
 # ==============================================================================

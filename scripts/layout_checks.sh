@@ -37,12 +37,18 @@ check scan_in_false_path  pass scripts/checks/scan_in_paths.sh
 check scan_in_false_bad    fail scripts/checks/scan_in_paths.sh -b
 check scan_shift_tile      pass scripts/scan/scan_shift.sh build/emu_tile/final.odb
 check scan_shift_cluster   pass scripts/scan/scan_shift.sh -t build/emu_tile/final.odb build/emu_cluster/final.odb
+check scan_en_paths        pass scripts/checks/scan_en_paths.sh
+check scan_en_paths_bad    fail scripts/checks/scan_en_paths.sh -b
+check scan_capture_cluster pass scripts/scan/scan_capture.sh -t build/emu_tile/final.odb build/emu_cluster/final.odb
+check scan_capture_bad     fail scripts/scan/scan_capture.sh -b build/emu_tile/final.odb
 check targets_tile         pass scripts/targets/targets.sh -d build/emu_tile/final.odb utilization slvt_share port_skew
 check ir_drop              pass scripts/targets/targets.sh -d build/emu_tile/final.odb -c build/emu_cluster/final.odb ir_drop
 check shift_hold_ff        pass scripts/timing/tile_shift_hold.sh
 check shift_hold_ff_bad    fail scripts/timing/tile_shift_hold.sh -b
 check flat_timing          pass scripts/timing/flat_timing.sh
 check flat_timing_bad      fail scripts/timing/flat_timing.sh -b
+check bus_plan             pass scripts/bus_plan/bus_plan.sh
+check bus_plan_bad         fail scripts/bus_plan/bus_plan.sh -b
 check latency              pass scripts/verify/latency.sh
 check reset_x              pass scripts/verify/reset_x.sh
 

@@ -66,6 +66,11 @@ what   = "latch"
 names  = ["g_chain*.u_lockup_latch*"]
 reason = "lockup latches between the column and the tile scan chains"
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "transfers are 32-bit words, so the byte address bits go undecoded, and ahb_htrans[1] alone tells NONSEQ or SEQ from IDLE or BUSY"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -8,6 +8,20 @@ read_db $cluster_dir/7_route.odb
 set block [ord::get_db_block]
 
 # ==============================================================================
+# Net names
+# ==============================================================================
+# SPEF readers take a net named like an instance ("clk_trunk_west_span:40")
+# for that instance's pin, so such nets get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  $net rename ${name}_net
+  incr renamed
+}
+puts "finish: $renamed nets renamed"
+
+# ==============================================================================
 # Fill
 # ==============================================================================
 # Fillers only: decap cells added after routing can break spacing to wires.

@@ -5,7 +5,7 @@ set tile_dir       [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : "bu
 set reports        $tile_dir/reports
 file mkdir $reports
 source flow/scripts/dangling_ties.tcl
-read_db $tile_dir/7_route.odb
+read_db $tile_dir/7_2_eco.odb
 set block [ord::get_db_block]
 
 # The scan inputs' tie cells, left driving nothing by the chain stitch.

@@ -115,4 +115,12 @@ foreach entry $inputs {
 close $listing
 if {$faults} { error "$faults chains could not be traced" }
 
-write_verilog $::env(SCAN_NETLIST)
+# Fill and tap cells have no logic pins, and a routed tile holds about half a
+# million of them: they stay out of the simulation netlist.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} { lappend physical_only [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical_only $::env(SCAN_NETLIST)

@@ -2,27 +2,40 @@
 # ============================================================================
 # flat_timing.sh : flat timing across both levels, SS and FF, three modes
 # ============================================================================
-# usage: flat_timing.sh [-b] [-o OUT]
+# usage: flat_timing.sh [-b] [-o OUT] [-t TILE_DIR] [-c CLUSTER_DIR] [-r RUNS] [-j JOBS]
 #   -o   report folder (default build/flat_timing)
+#   -t   folder of the tile's final.v and final.spef (default build/emu_tile)
+#   -c   folder of the cluster's final.v and final.spef (default build/emu_cluster)
+#   -r   runs as mode_corner, e.g. "func_SS func_FF" (default all six)
+#   -j   runs at a time (default 2, about 5 GB each)
 #   -b   bad input: tile 3 without its SPEF, which must fail
 # Runs scripts/timing/flat_timing.tcl in sta for func, shift and shift_free
 # (shift with scan_en left free) at SS and FF, two at a time, on the final
 # netlists and SPEF of build/emu_tile and build/emu_cluster. Prints one
-# PASS or FAIL line a run and a table in OUT/summary.txt. A run fails on
-# negative setup or hold slack or any unannotated driver; a missing tool or
-# file, a crash, a time-out or a missing result line is a FAIL too.
+# PASS or FAIL line a run and a table in OUT/summary.txt, and each run
+# leaves the worst slack of every tile bus in its bus_slack.txt. A run fails
+# on negative setup or hold slack or any unannotated driver; a missing tool
+# or file, a crash, a time-out or a missing result line is a FAIL too.
 
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=build/flat_timing
+tile_dir=build/emu_tile
+cluster_dir=build/emu_cluster
+selected=
+jobs=2
 bad=0
-while getopts "bo:" option; do
+while getopts "bo:t:c:r:j:" option; do
   case $option in
     b) bad=1 ;;
     o) out=$OPTARG ;;
-    *) echo "usage: $0 [-b] [-o OUT]" >&2; exit 2 ;;
+    t) tile_dir=$OPTARG ;;
+    c) cluster_dir=$OPTARG ;;
+    r) selected=$OPTARG ;;
+    j) jobs=$OPTARG ;;
+    *) echo "usage: $0 [-b] [-o OUT] [-t TILE_DIR] [-c CLUSTER_DIR] [-r RUNS] [-j JOBS]" >&2; exit 2 ;;
   esac
 done
 [ $bad -eq 1 ] && out=${out}_bad
@@ -34,7 +47,7 @@ fail() {
 
 command -v sta > /dev/null || fail "sta is not installed"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-for file in build/emu_tile/final.v build/emu_tile/final.spef build/emu_cluster/final.v build/emu_cluster/final.spef; do
+for file in $tile_dir/final.v $tile_dir/final.spef $cluster_dir/final.v $cluster_dir/final.spef; do
   [ -s "$file" ] || fail "missing $file"
 done
 
@@ -43,17 +56,18 @@ mkdir -p "$out"
 runs=()
 for mode in func shift shift_free; do
   for corner in SS FF; do
-    runs+=("$mode $corner")
+    if [ -z "$selected" ] || [[ " $selected " == *" ${mode}_$corner "* ]]; then runs+=("$mode $corner"); fi
   done
 done
 [ $bad -eq 1 ] && runs=("func SS")
+[ ${#runs[@]} -gt 0 ] || fail "no run matches -r '$selected'"
 
 # One run: its log holds the FLAT lines.
 run() {
   local mode=$1 corner=$2 dir=$out/$1_$2
   mkdir -p "$dir"
-  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_TILE_DIR=build/emu_tile \
-    FLAT_CLUSTER_DIR=build/emu_cluster FLAT_SKIP_SPEF=$([ $bad -eq 1 ] && echo u_tile_3) \
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_TILE_DIR=$tile_dir \
+    FLAT_CLUSTER_DIR=$cluster_dir FLAT_SKIP_SPEF=$([ $bad -eq 1 ] && echo u_tile_3) \
     timeout 3600 sta -no_init -no_splash -exit scripts/timing/flat_timing.tcl > "$dir/sta.log" 2>&1
   echo $? > "$dir/rc"
 }
@@ -62,7 +76,7 @@ pids=()
 for entry in "${runs[@]}"; do
   run $entry &
   pids+=($!)
-  if [ ${#pids[@]} -ge 2 ]; then wait "${pids[0]}"; pids=("${pids[@]:1}"); fi
+  if [ ${#pids[@]} -ge "$jobs" ]; then wait "${pids[0]}"; pids=("${pids[@]:1}"); fi
 done
 wait
 
@@ -93,6 +107,11 @@ for entry in "${runs[@]}"; do
   fi
   if [ -z "$wns" ] || [ -z "$hwns" ] || [ -z "$unannot" ]; then
     echo "FAIL flat $1 $2: a result line is missing in $dir/sta.log"; failures=$((failures + 1)); continue
+  fi
+  # Eight tiles of seven buses
+  buses=$(grep -cE '^u_tile_[0-7] +[a-z_]+ +[0-9]+ +(-?[0-9.]+|none) +(-?[0-9.]+|none)$' "$dir/bus_slack.txt" 2>/dev/null)
+  if [ "${buses:-0}" != 56 ]; then
+    echo "FAIL flat $1 $2: $dir/bus_slack.txt holds ${buses:-0} of 56 bus rows"; failures=$((failures + 1)); continue
   fi
   verdict=PASS
   [ "$unannot" != 0 ] && verdict=FAIL

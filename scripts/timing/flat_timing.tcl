@@ -50,7 +50,12 @@ foreach tile $tiles {
 # ==============================================================================
 set ::clock_tree_built 1
 switch $mode {
-  func       { read_sdc constraints/emu_cluster_func.sdc }
+  func       {
+    read_sdc constraints/emu_cluster_func.sdc
+    # The SDC's false path ends on the tiles' scan_in pins, which are
+    # hierarchical here and no endpoint: it is applied through them instead.
+    set_false_path -through [get_pins u_tile_*/scan_in[*]]
+  }
   shift      { read_sdc constraints/emu_cluster_shift.sdc }
   shift_free {
     read_sdc constraints/emu_cluster_shift.sdc
@@ -75,9 +80,16 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} { error "unannotated driver $name not found" }
-  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
-  set ports [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  # An input port drives its net of the same name.
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name not found"
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
   if {[llength $loads] + [llength $ports]} { incr unannotated }
 }
 puts "FLAT $mode $corner unannotated_drivers $unannotated"
@@ -159,4 +171,38 @@ foreach {delay label} {max setup min hold} {
   }
 }
 close $tile3
+
+# ==============================================================================
+# Tile buses
+# ==============================================================================
+# Worst slack through each tile's pins of each bus, for the bus plan.
+source scripts/bus_plan/buses.tcl
+set bus_report [open $out/bus_slack.txt w]
+puts $bus_report "worst slack through each tile's bus pins in ps ($mode, $corner)"
+puts $bus_report [format "%-9s %-14s %5s %10s %10s" tile bus pins setup_ps hold_ps]
+foreach tile [lsort -dictionary $tiles] {
+  foreach {bus ports width} $bus_groups {
+    set pins {}
+    foreach port $ports { lappend pins {*}[get_pins -quiet $tile/$port] }
+    if {[llength $pins] != $width} { error "$tile has [llength $pins] pins of bus $bus, expected $width" }
+    set worst {}
+    foreach {delay label} {max setup min hold} {
+      set slack ""
+      foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 \
+                        -endpoint_path_count 1 -slack_max 1e9] {
+        set value [get_property $path slack]
+        if {$slack eq "" || $value < $slack} { set slack $value }
+      }
+      if {$slack eq ""} {
+        dict set worst $label none
+        puts "FLAT $mode $corner bus_${label}_${tile}_$bus none"
+      } else {
+        dict set worst $label [format %.1f $slack]
+        puts [format "FLAT %s %s bus_%s_%s_%s %.1f" $mode $corner $label $tile $bus $slack]
+      }
+    }
+    puts $bus_report [format "%-9s %-14s %5d %10s %10s" $tile $bus $width [dict get $worst setup] [dict get $worst hold]]
+  }
+}
+close $bus_report
 puts "FLAT $mode $corner done"

@@ -1,0 +1,215 @@
+.. ============================================================================
+.. bus_plan.rst : tile bus stations, layers, repeaters and slack
+.. ============================================================================
+
+==========================================
+Eight-Tile LUT Emulation Cluster Bus Plan
+==========================================
+
+1. Buses
+========
+
+Each of the eight tiles (``u_tile_0`` to ``u_tile_7``) exchanges 219
+signals with the column on the west edge of the cluster. They form the
+seven buses listed below, and every tile pin other than ``clk`` and the
+supply pins belongs to exactly one of them. References to the datasheet
+are to Eight-Tile LUT Emulation Cluster, and the ports are described in
+Eight-Tile LUT Emulation Cluster Interface (section 2).
+
+=============  =========================================  ====  =========
+Bus            Tile ports                                 Bits  Direction
+=============  =========================================  ====  =========
+data out       ``net_out_data``                           32    out
+selects out    ``net_out_sel``                            128   out
+data in        ``net_in_data``                            32    in
+control        ``ctl_step``, ``ctl_run``, ``ctl_enable``  8     in
+configuration  ``cfg_valid``, ``cfg_data``                9     in
+reset          ``rst_n``                                  1     in
+scan           ``scan_en``, ``scan_in``, ``scan_out``     9     in and out
+total                                                     219
+=============  =========================================  ====  =========
+
+The groups are defined once in ``scripts/bus_plan/buses.tcl``, which both
+the table generator and the flat timing read.
+
+2. Stations and latency
+=======================
+
+Every functional bus runs from a register at one end to a register at the
+other, one in the tile and one in the column, and no register lies in the
+channels. A transfer over any of these buses therefore takes one cycle in
+all eight positions. The position changes only the wire and repeater
+delay, which must fit in the 0.62 ns that the datasheet leaves outside the
+tile (section 10.1). The stations of tile ``t`` are listed below under
+their names in the two netlists.
+
+=============  =======================================================  ==============================  ============
+Bus            Column station                                           Tile station                    Tile clock
+=============  =======================================================  ==============================  ============
+data out       ``u_network_switch/g_input[t].u_input_station/data``     ``outputs/net_out_data``        core gate
+selects out    ``u_network_switch/g_input[t].u_input_station/select``   ``network/net_out_sel``         core gate
+data in        ``u_network_switch/g_switch[t].u_switch_stage/in_data``  ``network/net_in_q``            core gate
+control        ``g_tile_control[t].u_tile_control/ctl_step``,           ``control/step_q``, ``run_q``,  free-running
+               ``ctl_run``, ``ctl_enable``                              ``enable_q``
+configuration  ``g_packetizer[t].u_packetizer/cfg_valid``,              ``config_loader/cfg_valid_q``,  free-running
+               ``cfg_data``                                             ``cfg_data_q``
+reset          ``g_tile_control[t].u_tile_control/tile_rst_n``          ``control/reset_n_q``           free-running
+=============  =======================================================  ==============================  ============
+
+The column's network registers are clocked by the station gate, which
+opens on the same advance edges as the tiles' core gates (datasheet
+section 3.1). The latencies that follow are listed below.
+
+==========================  ======  =================================================
+Transfer                    Cycles  Registers
+==========================  ======  =================================================
+tile to tile, network       4       ``net_out_data``, input station, switch register,
+                                    ``net_in_data`` port register
+link to tile, tile to link  4       datasheet section 3.1
+step index, run and enable  1       control register, tile port register
+configuration flit          1       packetizer flit register, loader port register
+reset                       1       per-tile reset register, tile reset register
+==========================  ======  =================================================
+
+A bit produced by step ``s`` is in the destination tile's pool in step
+``s+5``, and a tile leaves reset two cycles after the column, because the
+per-tile reset register follows the column's reset register by one cycle.
+None of these figures depends on where the tile stands.
+
+The scan bus has no register at the column end. Chain ``k`` passes a
+lockup latch at each of its five hops (datasheet section 6), so a tile's
+``scan_in`` bit comes from the latch of its hop and its ``scan_out`` bit
+goes to the latch of the next hop. ``scan_en`` comes from the cluster's
+``scan_en`` port through a buffer tree shared by the tiles, and reaches
+the tile's scan flops and clock-gate test enables without a register.
+
+3. Layer plan
+=============
+
+The tile routes on M1 to M6 and keeps its own M6 signal wiring out of a
+reserved band, the middle third of its height, which leaves a third of
+its M6 tracks to the cluster. The band runs from y = 62.4 um to 124.6 um
+of the tile outline, so it lies at the same height in the north row (R0)
+and the south row (MX). It holds 972 M6 tracks, of which the tile's
+straps at a 10.8 um pitch take about 75 (datasheet section 9.2). The 219
+bus pins are on M4 at the tile's west edge within the band's height, and
+``clk`` is on the south edge. The use of each layer is listed below.
+
+========  ===========================================  =========================
+Layer     Over a tile                                  Column and channels
+========  ===========================================  =========================
+M1        tile only                                    cell pins
+M2 to M4  tile only (the abstract's obstructions)      cluster signals
+M5        tile only (the abstract's obstructions)      cluster signals and clock
+M6        cluster signals in the band, tile elsewhere  cluster signals and clock
+M7        cluster signals, clock and supply straps     cluster signals and clock
+M8, M9    supply mesh only                             supply mesh only
+========  ===========================================  =========================
+
+The cluster's global route assigns signals to M2 to M7 and the clock to M5
+to M7, with a capacity adjustment of 0.25 on M2 to M7 and 0.10 on M6. The
+router would otherwise halve M6 over the tiles (run r08), so the route
+stage takes that halving out for global routing only.
+
+The bands of the tiles between the column and a far tile form its bus
+band. The buses of tiles 1 to 3 cross tile 0 in its band on M6, and those
+of tiles 5 to 7 cross tile 4, 657 signals on about 895 free tracks. Each
+far bus drops from M6 to its tile's M4 pins in the channel just west of
+the tile. Every channel is 12 um wide, which holds for the channel between
+the column and the first tile of each row, the three channels between
+the tiles of a row and the middle channel between the rows. The middle
+channel also carries the clock trunk, and on M2, M4 and M6 it takes any
+excess of the bands.
+
+4. Repeaters
+============
+
+At placement the cluster flow puts BUFx4 repeaters on the far tiles'
+buses (``flow/scripts/bus_repeaters.tcl``), ahead of design repair. Every
+two-pin net between the column and a tile in the third or fourth place of
+its row gets one repeater in each channel between two tiles that it
+crosses, at the height of the tile pin, so that each segment runs straight
+along the band for about one tile pitch (199 um). The scan nets and ``clk`` are left out.
+The repeaters by tile are listed below.
+
+=====  ===============  ======================  =============
+Tiles  Repeaters a net  Channel centres x (um)  Repeaters
+=====  ===============  ======================  =============
+0, 4   none
+1, 5   none
+2, 6   1                245                     2 x 210 = 420
+3, 7   2                245 and 444             2 x 420 = 840
+total                                           1,260
+=====  ===============  ======================  =============
+
+The repeaters carry the prefix ``bus_rep_`` in their names. Timing repair
+at the cluster runs with ``-skip_buffer_removal`` and keeps them, although
+it may resize them. Design repair and hold fixing can add buffers to any
+bus, in the channels and in the column, and the bus table counts those
+apart from the repeaters.
+
+5. Feedthroughs
+===============
+
+The tiles have no feedthrough ports. The tile abstract holds the 219 bus
+pins, ``clk``, ``VDD`` and ``VSS`` and nothing else, and no cell is placed
+inside a tile outline. The far buses pass over the nearer tiles on M6 in
+the band, above the tile's own wiring, and never enter their pins or
+cells. The table generator traces every net from each tile pin to its
+column station and fails if any of them touches a pin of another tile.
+The only net shared by several tiles is the ``scan_en`` tree, which the
+column drives from one port.
+
+6. Bus table
+============
+
+The table in section 7 is generated from the cluster's final database and
+a flat timing run by the two commands below.
+
+.. code-block:: sh
+
+   scripts/timing/flat_timing.sh
+   scripts/bus_plan/bus_plan.sh
+
+Flat timing reads the final netlists and SPEF of both levels, with the
+tile's SPEF read into each of the eight instances. For every tile and bus
+it finds the worst setup and hold slack of the paths through the tile
+instance's pins of the bus, and writes them to ``bus_slack.txt`` in the
+folder of each mode and corner. The bus table takes setup from ``func`` at
+SS and hold from ``func`` at FF. A bus that no timed path crosses reads
+``none``, and a setup slack of exactly 0.0 ps on the scan bus is a path
+into a lockup latch that borrows time.
+
+The generator (``scripts/bus_plan/bus_plan.tcl``, run in OpenROAD) walks
+from every tile pin along the nets, forward from an output and back along
+the drivers from an input, through buffers, inverters and logic up to the
+first register, latch or cluster port. For each tile and bus it counts the
+bits, the nets on these paths, the repeaters, the other buffers and the
+other cells, and it gives the longest cell chain, the layers of the nets'
+routed wires and the column stations that it reached. A database without
+routed wires is read from its global-route guides instead, and the table
+then says so. The generator fails and writes no table on any of the
+conditions below.
+
+* A tile pin belongs to no bus, or a bus has the wrong width.
+* A tile pin is unconnected, or a path from it ends without a station.
+* A net on a path touches a pin of another tile.
+* A net on a path has no routed wire.
+* A flat timing result is missing, unfinished or cannot be parsed.
+
+``bus_plan.sh -b`` runs the generator on the database with tile 2's
+``ctl_run`` moved onto tile 1's ``ctl_run`` net in memory, and
+``flat_timing.sh -b`` runs ``func`` at SS with tile 3 left without its
+SPEF. Both must fail.
+
+The cluster was being detail-routed at this commit and had no final
+database, so the table has not been generated and no flat timing has been
+run on the routed cluster. Both scripts were run on a stand-in built from
+the cluster's global-routed database, with the routed tile, which
+exercises them but gives no figures for this document. Both bad inputs
+failed there as required.
+
+7. Table
+========
+
+.. include:: bus_plan_table.rst
