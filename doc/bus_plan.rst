@@ -202,12 +202,14 @@ conditions below.
 ``flat_timing.sh -b`` runs ``func`` at SS with tile 3 left without its
 SPEF. Both must fail.
 
-The cluster was being detail-routed at this commit and had no final
-database, so the table has not been generated and no flat timing has been
-run on the routed cluster. Both scripts were run on a stand-in built from
-the cluster's global-routed database, with the routed tile, which
-exercises them but gives no figures for this document. Both bad inputs
-failed there as required.
+The table in section 7 comes from the routed cluster of run r13, with the
+tile of run r12 in all eight positions. Seven buses miss setup at SS, all
+of them on tiles 3 and 7, and four miss hold at FF, on tiles 0, 2 and 4.
+The causes and the next steps are given in the run's record. In short,
+a far bus crosses up to three tiles on M6 with a repeater only in each
+channel, one tile pitch apart, and each such stage takes 140 to 220 ps at
+SS. The near tiles' short buses miss hold because the column's stations
+are clocked late against the near tiles' port registers.
 
 7. Table
 ========

@@ -42,7 +42,10 @@ $(TILE)/7_route.odb: $(TILE)/7_1_grt.odb $(call stamp,flow/scripts/tile_detail_r
 # few threads beside another route.
 tile-eco: $(TILE)/7_2_eco.odb
 
-$(TILE)/7_2_eco.odb: $(TILE)/7_route.odb $(call stamp,flow/scripts/tile_eco.tcl $(TILE_SDC))
+$(TILE)/7_route.spef: $(TILE)/7_route.odb $(call stamp,flow/scripts/tile_eco_extract.tcl)
+	$(call run_stage,$(TILE)/logs/7_2_eco_extract.log,flow/scripts/tile_eco_extract.tcl)
+
+$(TILE)/7_2_eco.odb: $(TILE)/7_route.odb $(TILE)/7_route.spef $(call stamp,flow/scripts/tile_eco.tcl $(TILE_SDC))
 	$(call run_stage,$(TILE)/logs/7_2_eco.log,flow/scripts/tile_eco.tcl)
 
 tile-final: $(TILE)/final.odb

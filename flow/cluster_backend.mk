@@ -9,11 +9,11 @@
 
 CLUSTER_KIT      := $(FLOW_HOME)/platforms/asap7
 
-# The tile's views. The cluster's clock tree and routing start from the
-# views of the tile's global-routed database (views_grt), so that they run
-# while the tile is detail-routed; the GDS and sign-off read the routed
-# tile's views. The stamps follow their content without making them targets
-# here, so that a cluster stage never starts the tile's flow.
+# The tile's views. The cluster's clock tree starts from the views of the
+# tile's global-routed database (views_grt), so that it runs while the tile
+# is detail-routed. Routing, the GDS and sign-off read the routed tile's
+# views. The stamps follow their content without making them targets here,
+# so that a cluster stage never starts the tile's flow.
 TILE_VIEW_LEF    ?= $(TILE)/views/emu_tile.lef
 TILE_FINAL_GDS   ?= $(TILE)/final.gds
 TILE_BUILD_LEF   ?= $(TILE)/views_grt/emu_tile.lef
@@ -39,14 +39,22 @@ $(CLUSTER)/6_cts.odb: $(CLUSTER)/5_place.odb $(TILE_VIEW_STAMPS) \
         $(call stamp,flow/scripts/cluster_cts.tcl $(CLUSTER_SDC))
 	$(CLUSTER_VIEWS) $(call run_stage,$(CLUSTER)/logs/6_cts.log,flow/scripts/cluster_cts.tcl)
 
+# Routing reads the routed tile's abstract and views, by a DEF round trip
+# of the clock-tree database.
+CLUSTER_FINAL_VIEWS = TILE_LIB_SS=$(TILE)/views/emu_tile_ss.lib TILE_LIB_FF=$(TILE)/views/emu_tile_ff.lib TILE_LEF=$(TILE_VIEW_LEF)
+
+$(CLUSTER)/6_1_abstract.odb: $(CLUSTER)/6_cts.odb $(call stamp,$(TILE_VIEW_LEF) flow/scripts/cluster_abstract_out.tcl flow/scripts/cluster_abstract_in.tcl)
+	$(call run_stage,$(CLUSTER)/logs/6_1_abstract_out.log,flow/scripts/cluster_abstract_out.tcl)
+	$(CLUSTER_FINAL_VIEWS) $(call run_stage,$(CLUSTER)/logs/6_1_abstract_in.log,flow/scripts/cluster_abstract_in.tcl)
+
 cluster-global-route: $(CLUSTER)/7_1_grt.odb
 
 cluster-route: $(CLUSTER)/7_route.odb
 
 # Global route stops the stage on overflow or timing short of its gate,
 # after writing 7_1_grt.odb, which make then deletes.
-$(CLUSTER)/7_1_grt.odb: $(CLUSTER)/6_cts.odb $(call stamp,flow/scripts/cluster_global_route.tcl flow/scripts/route_master.tcl)
-	$(CLUSTER_VIEWS) $(call run_stage,$(CLUSTER)/logs/7_1_grt.log,flow/scripts/cluster_global_route.tcl)
+$(CLUSTER)/7_1_grt.odb: $(CLUSTER)/6_1_abstract.odb $(call stamp,flow/scripts/cluster_global_route.tcl flow/scripts/route_master.tcl)
+	$(CLUSTER_FINAL_VIEWS) $(call run_stage,$(CLUSTER)/logs/7_1_grt.log,flow/scripts/cluster_global_route.tcl)
 
 $(CLUSTER)/7_route.odb: $(CLUSTER)/7_1_grt.odb $(call stamp,flow/scripts/cluster_detail_route.tcl)
 	$(call run_stage,$(CLUSTER)/logs/7_route.log,flow/scripts/cluster_detail_route.tcl)
@@ -55,8 +63,7 @@ cluster-final: $(CLUSTER)/final.odb
 
 $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.spef &: $(CLUSTER)/7_route.odb \
         $(call stamp,flow/scripts/cluster_finish.tcl)
-	TILE_LIB_SS=$(TILE)/views/emu_tile_ss.lib TILE_LIB_FF=$(TILE)/views/emu_tile_ff.lib \
-	    $(call run_stage,$(CLUSTER)/logs/8_finish.log,flow/scripts/cluster_finish.tcl)
+	$(CLUSTER_FINAL_VIEWS) $(call run_stage,$(CLUSTER)/logs/8_finish.log,flow/scripts/cluster_finish.tcl)
 
 # ==============================================================================
 # GDS
@@ -83,7 +90,7 @@ $(CLUSTER)/final.gds: $(CLUSTER)/final.def $(CLUSTER)/klayout.lyt $(call stamp,$
 cluster-congestion-map: $(CLUSTER)/reports/emu_cluster_congestion.png
 
 $(CLUSTER)/reports/emu_cluster_congestion.png: $(CLUSTER)/7_1_grt.odb
-	$(CLUSTER_VIEWS) CONGESTION_MAP=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
+	$(CLUSTER_FINAL_VIEWS) CONGESTION_MAP=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
 	    flow/scripts/cluster_global_route.tcl > $(CLUSTER)/logs/congestion_map.log 2>&1
 	test -s $@ && test $$(stat -c %s $@) -lt 300000
 

@@ -26,7 +26,22 @@ puts "finish: $renamed nets renamed"
 # ==============================================================================
 # Fillers only: decap cells added after routing can break spacing to wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# The clock trunk's buffers are marked do-not-touch, which global_connect
+# skips: the mark is taken off, and the rules are given again.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch false }
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+  }
+}
+if {$floating} { error "$floating supply pins on no net" }
 check_placement -verbose
 
 # ==============================================================================

@@ -64,7 +64,7 @@ if {[info exists ::env(CONGESTION_MAP)]} {
 source flow/scripts/flow_checks.tcl
 source flow/scripts/route_master.tcl
 set sdc_files      {constraints/port_drive.sdc constraints/emu_cluster_flow.sdc constraints/cluster_flow_scan_enable.sdc}
-read_db $cluster_dir/6_cts.odb
+read_db $cluster_dir/6_1_abstract.odb
 set block [ord::get_db_block]
 
 # ==============================================================================

@@ -32,9 +32,8 @@ read_sdc constraints/emu_tile_flow.sdc
 read_sdc constraints/flow_scan_enable.sdc
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $tile_dir/7_route.spef
+# Extraction drops the router's patch shapes from the database, so it runs
+# in a session of its own (tile_eco_extract.tcl) and this one reads its SPEF.
 read_spef -corner ss $tile_dir/7_route.spef
 read_spef -corner ff $tile_dir/7_route.spef
 
