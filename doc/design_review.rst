@@ -21,8 +21,16 @@ detailed routing to no marker). For DR-9 the cluster's global route has no
 overflow once the router's halving of M6 over the tiles is taken out (runs
 r08 and r11; map committed). For DR-10 the routed tile's shift-mode hold
 at FF, with no ECO, is +1.3 ps in the project's sta check and -4.1 ps in
-sign-off's shift mode, which keeps the D-pin checks (run r10). DR-8 and
-R2-1 need flat timing on the routed cluster, which is not done yet.
+sign-off's shift mode, which keeps the D-pin checks (run r10). For DR-8,
+flat timing on the routed cluster (run r13) shows the finding again
+despite the fix: the paths between tile 3 and the column miss setup at SS
+by up to 68.4 ps outbound and 72.2 ps inbound, and tile 7's by 94.0 ps,
+because each stage of a far bus over a tile takes 140 to 220 ps. The
+finding stays open, with a double-width rule on the far buses as the next
+run. For R2-1, the same run times shift with ``scan_en`` left free, so
+that the gated registers are timed: setup is met at both corners, and hold
+misses by 62.4 ps at SS and 14.1 ps at FF on the near tiles' buses, as in
+``func``.
 
 .. list-table::
    :header-rows: 1

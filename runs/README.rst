@@ -26,10 +26,23 @@ r08   emu_cluster   global route (trial)       -           -          -         
 r09   emu_cluster   placement, bus repeaters   -157.6      -157.6     +38.9     -         -      -
 r10   emu_tile      routed, GDS, sign-off      -30.7       -60.8      -4.1      0         clean  52.7
 r11   emu_cluster   global route               -47.0 (1)   -1,906.9   +1.6      0         -      -
+r12   emu_tile      post-route ECO, sign-off   +15.7       0          -3.6      0         clean  52.7
+r13   emu_cluster   routed, GDS, sign-off      -113.5      (2)        -25.0     0         (3)    -
+r14   emu_cluster   global route (4)           -7.6 (1)    -1,932.2   -18.4     0         -      -
 ====  ============  =========================  ==========  =========  ========  ========  =====  ==========
 
 (1) without the scan hops into the tiles, which read -176.4 ps in the flow
 and are false in functional sign-off (r11).
+
+(2) 23 endpoints miss setup at SS, by 725.5 ps in all. Hold is at SS; it is
+-9.4 ps at FF. Flat timing across both levels reads -94.0 ps setup and
+-63.3 ps hold at SS (r13).
+
+(3) no router marker; sign-off's LVS finds five shorts to the tiles' edge
+metal, which r14 routes around.
+
+(4) on the routed tile's abstract and views; detailed routing was running
+at the commit that added this row.
 
 Records:
 
@@ -53,3 +66,11 @@ Records:
   sign-off run (excerpt in ``r10_tile_signoff_excerpt.txt``).
 * ``r11_cluster_cts_grt.rst``: the cluster's clock tree on M5 to M7 and a
   global route with no overflow.
+* ``r12_tile_eco.rst``: the tile's buffer ECO that did not route, and the
+  threshold-swap ECO that met setup (excerpt in
+  ``r12_tile_signoff_excerpt.txt``).
+* ``r13_cluster_routed.rst``: the cluster routed to GDS, with flat timing
+  across both levels (``r13_flat_timing_summary.txt``) and its whole
+  sign-off run (``r13_cluster_signoff_excerpt.txt``).
+* ``r14_cluster_abstract.rst``: the cluster routed again on the routed
+  tile's abstract.

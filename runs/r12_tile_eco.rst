@@ -67,6 +67,14 @@ Setup cells swapped                42
 Hold cells swapped                 13 registers
 =====================  ==========  =============
 
+The first sign-off run on this ECO failed ``routing`` (9,730
+corner-spacing markers on M2 to M6) and ``lvs`` (5 wires of the database
+missing from the GDS). The ECO had extracted its own parasitics in the
+session that wrote ``7_2_eco.odb``, and extraction drops the router's patch
+shapes from the database. Extraction now runs in a session of its own
+(``tile_eco_extract.tcl``), and the ECO reads its SPEF. The swaps came out
+the same, and both checks passed on the next run.
+
 All seven clock leaf swaps were undone, each because it worsened the
 worst hold slack by 0.1 to 0.2 ps: the same leaf clocks the launching
 registers of other short paths.

@@ -39,7 +39,7 @@ Sign-off's ``grid`` then found 282 supply pins on no net, all on the clock
 tree's buffers: they are marked do-not-touch, which ``global_connect``
 skips. The finish now takes the mark off, applies the connection rules
 again and stops if a supply pin is left floating. Both fixes ran on the
-routed database before the whole sign-off run below was repeated.
+routed database before the whole sign-off run was repeated.
 
 Flat timing
 ===========
@@ -99,3 +99,66 @@ The scan bus reads 0.0 ps of setup where a lockup latch borrows time.
     .../wire24247/Y                                           140.5   1537.3
     .../_556_/Y (AND2x2)                                      190.6   1727.9
     slack (VIOLATED)                                                   -94.0
+
+Sign-off
+========
+
+The whole ``signoff run signoff/emu_cluster.toml`` was repeated on the
+fixed finish and the tile of run r12, and stopped in ``drc`` after 163 of
+the top's 656 windows (65 min on 6 jobs) to land. Every other check ran,
+and ``levels`` and ``goals`` ran on their own afterwards (excerpt in
+``r13_cluster_signoff_excerpt.txt``). The results are listed below.
+
+============  ======  ==========================================================
+Check         Result  Figure or cause
+============  ======  ==========================================================
+slack         fail    setup -113.5 ps at SS (23 endpoints, tiles 3 and 7), hold
+                      -25.0 ps at SS and -9.4 ps at FF
+electrical    fail    716 pins over 320 ps at SS, worst 512 ps on a far bus
+clocks        fail    port register skew 133.8 ps at SS on the hop 4 lockup
+                      latches, against 50 ps
+lvs           fail    5 shorts to the tiles' edge metal (run r14)
+macros        fail    the layout's tile abstract differs from the routed tile's
+equiv, rtl    fail    the 8 hop 0 lockup latches take the column's chain tail
+levels        open    the tile's run is open
+drc           -       stopped after 163 of 656 windows, not judged
+ir            pass    with the workload's activity (figure lost with the run)
+others        pass    structure, grid, routing, power, gatesim, bench, coverage,
+                      mutants, crossings, sdc, constrained, corners, parasitics
+============  ======  ==========================================================
+
+The column's scan flops were stitched ahead of each chain's first lockup
+latch at placement (run r09), so that latch's input is the column's chain
+tail, not ``scan_in``. Equivalence with ``scan_en`` at 0 then finds the
+latches' next state changed. Stitching the column after the last latch
+keeps the latches as synthesized, and needs a new placement.
+
+Project checks
+==============
+
+The project's own checks ran on the final databases of both levels
+(``scripts/layout_checks.sh``, one check at a time, as the runner does).
+
+=========================  ======  ==============================================
+Check                      Result  Figure
+=========================  ======  ==============================================
+scan shift, tile           pass    4 chains
+scan shift, cluster        pass    8 chains through the column and four tiles
+                                   each (6,116 cycles, about 70 min in Icarus)
+scan_en paths (and bad)    pass    scan_en reaches only scan enables
+scan_in false path         pass    4 SI pins a tile
+scan capture, bad input    pass    fails on a capture 1 ns after scan_en falls
+tile targets               pass    52.72% utilization, 0.4% SLVT, port skew
+                                   18.0 ps SS, 18.3 ps FF
+IR split (vectorless)      fail    tile 2.91% VDD, 0.95% VSS; cluster 2.13%
+shift hold at FF, tile     pass    +1.3 ps (sta, D-pin checks dropped)
+flat timing                fail    table above
+=========================  ======  ==============================================
+
+The scan capture bench on the routed cluster was not run (it passed on the
+placed cluster). The project's IR estimate takes 0.1 activity on every
+input and gives the cells 26.8 mW of a tile's 41.4 mW, where sign-off's
+workload gives them about 2.4 mW of 50.6 mW, so the two differ by design.
+The tile's VDD and VSS, with equal currents, differ by a factor of three in
+the estimate, which points to a weaker VDD path in the tile's grid. It was
+not located in this run.
