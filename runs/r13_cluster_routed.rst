@@ -137,7 +137,8 @@ Project checks
 ==============
 
 The project's own checks ran on the final databases of both levels
-(``scripts/layout_checks.sh``, one check at a time, as the runner does).
+(``scripts/layout_checks.sh``, one check at a time, as the runner does;
+lines in ``r13_layout_checks.txt``).
 
 =========================  ======  ==============================================
 Check                      Result  Figure
@@ -153,6 +154,9 @@ tile targets               pass    52.72% utilization, 0.4% SLVT, port skew
 IR split (vectorless)      fail    tile 2.91% VDD, 0.95% VSS; cluster 2.13%
 shift hold at FF, tile     pass    +1.3 ps (sta, D-pin checks dropped)
 flat timing                fail    table above
+flat timing, bad input     pass    fails with tile 3's SPEF left out
+bus plan (and bad)         pass    56 buses, no feedthrough, table written
+latency, reset (RTL)       pass    4 cycles on all 80 pairs, no unknown output
 =========================  ======  ==============================================
 
 The scan capture bench on the routed cluster was not run (it passed on the
