@@ -164,5 +164,9 @@ placed cluster). The project's IR estimate takes 0.1 activity on every
 input and gives the cells 26.8 mW of a tile's 41.4 mW, where sign-off's
 workload gives them about 2.4 mW of 50.6 mW, so the two differ by design.
 The tile's VDD and VSS, with equal currents, differ by a factor of three in
-the estimate, which points to a weaker VDD path in the tile's grid. It was
-not located in this run.
+the estimate. A voltage map of the estimate's VDD (``analyze_power_grid
+-voltage_file``) puts all 218 nodes under 0.69 V on one row's M1 rail, at
+y = 137.43 um between x = 23 and 47 um (0.6796 V at worst), while the
+rest of the tile stays above 0.69 V. That row's VDD rail is poorly joined
+to the straps over about 50 um. The cause in the grid script was not found
+in this run.

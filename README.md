@@ -106,8 +106,9 @@ Open weaknesses, also listed in `signoff/pending` and the runs:
 * The project's vectorless IR estimate (0.1 input activity, 41.4 mW a
   tile) reads 2.91% on the tile's VDD and 0.95% on its VSS, against
   sign-off's 0.88% and 0.92% with the workload's activity (50.6 mW, nearly
-  all in the memories). The difference between the rails with equal
-  currents points to a weaker VDD path in the tile's grid, not yet found.
+  all in the memories). The estimate's VDD drop sits on one row's M1
+  rail (y = 137.43 um, x = 23 to 47 um), which is poorly joined to the
+  straps there; the cause in the grid script is not found yet.
 * The cluster's DRC was not judged: the top's deck covers 656 windows and
   the whole run was stopped after 163 of them (about 4.5 h for all).
 * A post-route scan capture bench on the routed cluster was not run in
