@@ -4,7 +4,7 @@
 # Included by the root Makefile, which gives TILE, THREADS, OPENROAD,
 # run_stage, stamp and TILE_SDC.
 
-.PHONY: tile-backend tile-cts tile-global-route tile-grt-views tile-route tile-eco tile-eco-buffers tile-final tile-gds tile-routed-picture \
+.PHONY: tile-backend tile-cts tile-global-route tile-grt-views tile-route tile-eco tile-eco-footprint tile-eco-buffers tile-final tile-gds tile-routed-picture \
         tile-congestion-map tile-final-views tile-signoff
 
 PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
@@ -48,16 +48,24 @@ $(TILE)/7_route.spef: $(TILE)/7_route.odb $(call stamp,flow/scripts/tile_eco_ext
 $(TILE)/7_2_eco.odb: $(TILE)/7_route.odb $(TILE)/7_route.spef $(call stamp,flow/scripts/tile_eco.tcl $(TILE_SDC))
 	$(call run_stage,$(TILE)/logs/7_2_eco.log,flow/scripts/tile_eco.tcl)
 
-# Hold and slew buffers, with a detailed route of the nets they change (run
-# r16). Not yet in the chain to the final database: no attempt has finished.
-tile-eco-buffers: $(TILE)/7_3_eco.odb
+# Slew repair in place (run r21): stronger cells of the same footprint, with
+# a detailed route of the nets on them. The final database starts from it.
+tile-eco-footprint: $(TILE)/7_3_eco.odb
 
-$(TILE)/7_3_eco.odb: $(TILE)/7_2_eco.odb $(TILE)/7_route.spef $(call stamp,flow/scripts/tile_eco_buffers.tcl $(TILE_SDC))
-	$(call run_stage,$(TILE)/logs/7_3_eco.log,flow/scripts/tile_eco_buffers.tcl)
+$(TILE)/7_3_eco.odb: $(TILE)/7_2_eco.odb $(TILE)/7_route.spef $(call stamp,flow/scripts/tile_eco_footprint.tcl $(TILE_SDC))
+	$(call run_stage,$(TILE)/logs/7_3_eco.log,flow/scripts/tile_eco_footprint.tcl)
+
+# Buffers added (ECO_MODE = repair, runs r16 and r19) or grown (resize, run
+# r20) with a detailed route of what they change. Outside the chain: no
+# attempt routed clean.
+tile-eco-buffers: $(TILE)/7_3_eco_buffers.odb
+
+$(TILE)/7_3_eco_buffers.odb: $(TILE)/7_2_eco.odb $(TILE)/7_route.spef $(call stamp,flow/scripts/tile_eco_buffers.tcl $(TILE_SDC))
+	ECO_LOG=$(TILE)/logs/7_3_eco_buffers.log $(call run_stage,$(TILE)/logs/7_3_eco_buffers.log,flow/scripts/tile_eco_buffers.tcl)
 
 tile-final: $(TILE)/final.odb
 
-$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/7_2_eco.odb \
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/7_3_eco.odb \
         $(call stamp,flow/scripts/tile_finish.tcl flow/scripts/dangling_ties.tcl)
 	$(call run_stage,$(TILE)/logs/8_finish.log,flow/scripts/tile_finish.tcl)
 

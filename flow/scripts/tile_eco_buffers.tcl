@@ -12,6 +12,15 @@
 #     router routes them among the others' wires, which it leaves alone.
 # An earlier buffer ECO handed the detailed router guides for every net
 # over the existing wires, and it stalled at 1.1 million markers (run r12).
+#
+# ECO_MODE selects the edit:
+#   resize (default): each buffer or inverter that drives a pin over the slew
+#     target is made one or more sizes larger in its own threshold flavour,
+#     the smallest size that brings every pin of its net under the target
+#     on the extracted SPEF. No cell is added. A miss that such a resize
+#     cannot mend, or whose driver is no buffer or inverter, stops the stage.
+#   repair: repair_design and hold repair add buffers (runs r16 and r19,
+#     whose large buffers left spacing markers in the detailed route).
 set tile_dir       [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : "build/emu_tile"}]
 set threads        [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set reports        $tile_dir/reports
@@ -88,9 +97,64 @@ foreach inst [$block getInsts] {
 # the worst misses: run r19 repairs run r17's one slew pin with 4% and 0.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 4}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "resize"}]
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 5
+if {$eco_mode eq "repair"} {
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 5
+} elseif {$eco_mode eq "resize"} {
+  # Sign-off's limit is 320 ps at SS; the target keeps the margin.
+  set target [expr {320.0 * (1.0 - $slew_margin / 100.0)}]
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $target} continue
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} { error "eco resize: [get_full_name $pin] ($slew ps) has no single driving pin" }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+  }
+  dict for {cell_name net_name} $drivers {
+    set cell   [get_cells $cell_name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind size fast flavour]} {
+      error "eco resize: $cell_name drives $net_name over $target ps and is $master, no buffer or inverter"
+    }
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+    set done 0
+    foreach bigger {3 4 5 6 8 10 11 12 13 16} {
+      if {$bigger <= $size} continue
+      foreach suffix [list $fast [expr {$fast eq "f" ? "" : "f"}]] {
+        set candidate ${kind}x${bigger}${suffix}_ASAP7_75t_$flavour
+        if {[llength [get_lib_cells -quiet */$candidate]] == 0} continue
+        replace_cell $cell $candidate
+        set worst 0.0
+        foreach load $loads { set worst [expr {max($worst, [get_property $load slew_max])}] }
+        if {$worst <= $target} { set done 1; break }
+      }
+      if {$done} break
+    }
+    if {!$done} {
+      # A net that no size brings under the target, but that is under
+      # sign-off's limit as it stands, keeps its driver; one over the
+      # limit stops the stage.
+      replace_cell $cell $master
+      set worst 0.0
+      foreach load $loads { set worst [expr {max($worst, [get_property $load slew_max])}] }
+      if {$worst > 320.0} { error "eco resize: no size of $master brings $net_name under $target ps ($worst ps)" }
+      puts [format "eco resize: %s %s kept, no size brings %s under %.1f ps; it reads %.1f ps, under the 320 ps limit" \
+          $cell_name $master $net_name $target $worst]
+      continue
+    }
+    puts [format "eco resize: %s %s -> %s, worst slew on %s %.1f ps" $cell_name $master $candidate $net_name $worst]
+  }
+  if {[dict size $drivers] == 0} { puts "eco resize: no pin over $target ps" }
+} else {
+  error "eco buffers: unknown ECO_MODE $eco_mode"
+}
+puts [format "eco buffers after the edit: setup %.1f ps at SS, hold %.1f ps at FF, %d pins over 300 ps, %d over 320 ps" \
+    [worst ss max] [worst ff min] [slew_misses 300.0] [slew_misses 320.0]]
 
 # The cells that were there, unchanged, stay where they are.
 set changed_insts {}
@@ -235,7 +299,7 @@ close $stream
 # A pin left without an access point (DRT-1231) stops the router: that
 # pin's net then joins the route, and the router runs again, up to five
 # times. The log names the pin.
-set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$tile_dir/logs/7_3_eco.log"}]
+set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$tile_dir/logs/7_3_eco_buffers.log"}]
 set attempt 0
 while {1} {
   incr attempt
@@ -273,7 +337,7 @@ set markers [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream
 puts "eco buffers: $markers markers after detailed route"
 if {$markers > 0} {
-  write_db $tile_dir/7_3_eco_markers.odb
+  write_db $tile_dir/7_3_eco_buffers_markers.odb
   error "eco buffers: $markers markers left"
 }
-write_db $tile_dir/7_3_eco.odb
+write_db $tile_dir/7_3_eco_buffers.odb

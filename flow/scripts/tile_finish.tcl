@@ -5,7 +5,9 @@ set tile_dir       [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : "bu
 set reports        $tile_dir/reports
 file mkdir $reports
 source flow/scripts/dangling_ties.tcl
-read_db $tile_dir/7_2_eco.odb
+# From the slew ECO (tile_eco_buffers.tcl), which starts from the threshold
+# swaps of tile_eco.tcl.
+read_db $tile_dir/7_3_eco.odb
 set block [ord::get_db_block]
 
 # The scan inputs' tie cells, left driving nothing by the chain stitch.
