@@ -32,8 +32,12 @@ r14   emu_cluster   global route (4)           -7.6 (1)    -1,932.2   -18.4     
 r15   emu_cluster   global route (5)           0.0 (1)     -1,005.7   +15.6     0         -      -
 r16   emu_tile      post-route buffer ECO (6)  -           -          -         -         -      -
 r17   emu_tile      routed, ECO, sign-off (7)  +17.6       0          +7.3      0         clean  53.2
-r18   emu_cluster   routed, GDS, 8 checks (8)  -31.0 (9)   -100.2     -23.9     0         0 (10) -
+r18   emu_cluster   routed, GDS, sign-off (8)  -31.0 (9)   -100.2     -23.9     0         (10)   -
 r19   emu_tile      post-route slew ECO (11)   -           -          -         -         -      -
+r20   emu_tile      post-route slew ECO (12)   -           -          -         -         -      -
+r21   emu_tile      slew ECO in place (13)     +11.2       0          +7.3      -         -      -
+r23   emu_tile      slew ECO, sign-off (14)    +17.6       0          +7.3      0         clean  53.2
+r24   emu_tile      slew ECO, sign-off (15)    +17.6       0          +7.4      0         clean  53.2
 ====  ============  =========================  ==========  =========  ========  ========  =====  ==========
 
 (1) without the scan hops into the tiles, which read -176.4 ps in the flow
@@ -73,10 +77,29 @@ flow's own finish timing reads -196.2 ps setup on the scan hops and hold
 
 (9) tile 3's selects into its input station, 9 endpoints.
 
-(10) router markers; sign-off's drc was not run.
+(10) no marker from the router; sign-off's own router check finds 29
+markers at the tiles' edges, and its drc passes on 656 of the die's 3,276
+windows. The first whole sign-off run of the cluster (after the eight
+checks of the first pass), with the tile views and GDS of r17; excerpt in
+``r18_cluster_whole_signoff_excerpt.txt``.
 
 (11) buffers on the 8 worst slew nets of r17's routed tile; its detailed
 route stopped at 89 markers.
+
+(12) the slew pins' drivers made larger in place of added buffers; its
+detailed route was stopped at 422 markers after the first pass.
+
+(13) two buffer pairs made inverter pairs of the same widths; flow timing
+on the extracted SPEF. The route of the six nets on them reached 0
+markers after two passes and was stopped before it wrote its database
+(r22: the same edit with no route at all, six sign-off checks on it).
+
+(14) the in-place ECO in the chain to the final database. Sign-off figures
+of the whole run; its verdict is FAIL on parasitics alone, since one
+joint of old wire to new pin only abutted (see ``r23_tile_signoff.rst``).
+
+(15) the same with that net routed again: SIGNOFF PASS, the tile's first
+(see ``r23_tile_signoff.rst``).
 
 Records:
 
@@ -121,3 +144,10 @@ Records:
   blocked to the tile's edge that the router's pin access refused.
 * ``r19_tile_slew_eco.rst``: the tile's buffer ECO narrowed to the worst
   slew nets, stopped at 89 markers.
+* ``r20_tile_resize_eco.rst``: the slew pins' drivers made larger,
+  stopped at 422 markers.
+* ``r21_tile_inplace_eco.rst``: buffer pairs made inverter pairs of the
+  same widths, with and without a route of their nets (runs r21, r22).
+* ``r23_tile_signoff.rst``: the tile's final database from the in-place
+  ECO, with its whole sign-off runs, the second of which passes (runs
+  r23, r24; excerpt in ``r23_tile_signoff_excerpt.txt``).

@@ -19,13 +19,14 @@ or run for each finding is `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The tile's figures come from run r17 and the cluster's routed figures
-from run r18, both made by the flow of commit `08cf812` (see `runs/`);
-r18's route was read back with the earlier tile abstract as its record
-says. The cluster's IR figures and its whole run are still those of run
-r13 (flow of commit `e4a2a04`), since r18 ran eight sign-off checks only. Timing is at SS (0.63 V, 100 C) for setup and FF
-for hold, with 5% OCV and 30 ps setup and 8 ps hold uncertainty. Memory
-timing and power rest on the typical-only memory views and are estimates.
+The tile's figures come from run r24 (run r17's routed tile with the
+in-place slew ECO, flow of commit `24ebc8d`) and the cluster's from
+run r18 (flow of commit `08cf812`), whose whole sign-off run was made with
+run r17's tile views and GDS (see `runs/`); r18's route was made on the
+earlier tile abstract, as its record says. Timing is at SS (0.63 V, 100 C)
+for setup and FF for hold, with 5% OCV and 30 ps setup and 8 ps hold
+uncertainty. Memory timing and power rest on the typical-only memory views
+and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -33,23 +34,24 @@ timing and power rest on the typical-only memory views and are estimates.
 | cycles per emulated cycle | 64 | 64 | bench run `workload` (RTL) |
 | network latency, all 80 pairs | one figure, at most 6 | 4 cycles on all 80 | `scripts/verify/latency.sh` (RTL) |
 | no unknown control output after reset, cluster stopped | none | none | `scripts/verify/reset_x.sh` (RTL, Icarus) |
-| tile utilization | 52% | 53.2% routed | `scripts/targets/targets.sh`; tile sign-off `size`, run r17 |
-| tile setup slack, routed, SS | met | +17.6 ps | tile sign-off `slack`, run r17 |
-| tile hold slack, routed, FF | met | +7.3 ps (+12.6 ps at SS) | tile sign-off `slack`, run r17 |
-| tile slew, routed | at most 320 ps | **329.6 ps** on 1 pin at SS, none at TT or FF | tile sign-off `electrical`, run r17 |
-| tile port registers, skew to the mean | 30 ps | 23.4 ps SS, 14.6 ps FF (extracted) | `scripts/targets/targets.sh`, run r17; sign-off `clocks` passes |
-| tile static IR drop | 1.0% | 0.88% VDD, 0.92% VSS | tile sign-off `ir` (workload activity), run r17 |
-| tile power, workload at TT | - | 50.6 mW | tile sign-off `power`, run r17 |
-| tile DRC and LVS | clean | clean (DRC on 73 of 361 windows) | tile sign-off `drc`, `lvs`, run r17 |
+| tile utilization | 52% | 53.2% routed | `scripts/targets/targets.sh` (run r17); tile sign-off `placement`, run r24 |
+| tile setup slack, routed, SS | met | +17.6 ps | tile sign-off `slack`, run r24 |
+| tile hold slack, routed, FF | met | +7.4 ps (+13.0 ps at SS) | tile sign-off `slack`, run r24 |
+| tile slew, routed | at most 320 ps | none over (r17's one pin, 329.6 ps, reads 286.9 ps in the flow after the ECO) | tile sign-off `electrical`, run r24 |
+| tile port registers, skew to the mean | 30 ps | 23.2 ps SS (sign-off, run r24); 23.4 ps SS, 14.6 ps FF (`scripts/targets/targets.sh`, run r17) | tile sign-off `clocks`, run r24 |
+| tile static IR drop | 1.0% | 0.92% (worst rail) | tile sign-off `ir` (workload activity), run r24 |
+| tile power, workload at TT | - | 50.6 mW | tile sign-off `power`, run r24 |
+| tile DRC and LVS | clean | clean (DRC on 73 of 361 windows) | tile sign-off `drc`, `lvs`, run r24 |
 | SLVT share | at most 25% of cells | 0.3% tile (routed, run r17), 0.2% column (placed, run r09) | `scripts/targets/targets.sh` |
-| cluster detailed route | no marker | 0 markers, 4 iterations | run r18 |
+| cluster detailed route | no marker | 0 markers from the router (4 iterations); **29** in sign-off's router check, at the tiles' edges | run r18; cluster sign-off `routing` |
 | cluster setup slack, routed, SS | met | **-31.0 ps** (9 endpoints, tile 3's selects) | cluster sign-off `slack`, run r18 |
 | cluster hold slack, routed, SS / FF | met | **-23.9 ps** / **-12.1 ps** (AHB inputs) | cluster sign-off `slack`, run r18 |
 | cluster slew | at most 320 ps | **917 ps** worst, 519 pins over at SS | cluster sign-off `electrical`, run r18 |
 | cluster port registers, skew to the mean | 50 ps | **116.4 ps** SS (hop 0 lockup latch, chain 1) | cluster sign-off `clocks`, run r18 |
-| cluster static IR drop | 2.0% | passed in the whole run (its figure was not kept, the run being stopped in `drc`); **2.67%** VDD at tile 3 in a run of `ir` alone, without the bench's activity | cluster sign-off `ir`, run r13 |
+| cluster static IR drop | 2.0% | **2.67%** VDD, **2.61%** VSS, at tile 3 | cluster sign-off `ir`, run r18 |
 | IR split, project's vectorless estimate (0.1 input activity) | tile 1.0%, cluster 2.0% | **tile 1.31%** VDD, **1.04%** VSS (run r17); **cluster 2.13%** (run r13) | `scripts/targets/targets.sh ir_drop` |
 | cluster LVS | clean | **1 short** to a tile's edge metal | cluster sign-off `lvs`, run r18 |
+| cluster DRC | clean | clean on 656 of the die's 3,276 windows | cluster sign-off `drc`, run r18 |
 | flat timing, both levels, func | met at SS and FF | **setup -57.8 ps SS, hold -56.7 ps SS, -9.7 ps FF** | `scripts/timing/flat_timing.sh`, run r18 with the tile of r17 (r13: -94.0, -63.3, -14.1) |
 | flat timing, shift | met at SS and FF | **hold -38.6 ps SS**, +0.4 ps FF (scan_en free: -9.7 ps FF) | `scripts/timing/flat_timing.sh`, run r18 (r13: -41.5, -8.6) |
 | scan chains flushed | every chain | 4 chains on the routed tile (run r17); 8 chains through the routed cluster with every tile and the column (run r13) | `scripts/scan/scan_shift.sh` |
@@ -58,77 +60,60 @@ timing and power rest on the typical-only memory views and are estimates.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. The tile
-has had a whole `signoff run` (run r17); the cluster's whole run (run r13)
-was stopped in `drc`, and its current layout (run r18) has had eight of
-its checks. Every miss stands in `signoff/pending` with its figure, and
-the runs that found them have records in `runs/`.
+The tile is **signed off** (`SIGNOFF PASS`, run r24); the cluster, and so the design, is
+**not**. Both levels are routed to GDS and both have had a whole `signoff
+run` with `--record`: the tile in run r24, the cluster in run r18. Every
+miss stands in `signoff/pending` with its figure, and the runs that found
+them have records in `runs/`.
 
-The tile (run r17, rebuilt from synthesis with margins for routing at
-its global route and the memory grid fixed) passes every sign-off check
-but one: one pin at SS is 9.6 ps over the 320 ps slew limit (329.6 ps, a
-BUFx2 driving 92 um). Setup (+17.6 ps at SS) and hold (+7.3 ps at FF)
-are met with the threshold-swap ECO alone, which needs no routing. Its
-whole run's verdict reads FAIL only because the pending row for run r12's
-hold miss had gone stale; with the row removed, `slack` passes and
-`electrical` stays open on that pin (`runs/r17_tile_signoff_excerpt.txt`).
-The pin needs a larger driver and a routed ECO (run r16).
+The tile (run r24) is the routed tile of run r17 (rebuilt from synthesis
+in that run, with margins for routing at its global route and the memory
+grid fixed), with two ECOs on the routed database: threshold swaps for setup (no routing),
+then an in-place slew repair (`tile_eco_footprint.tcl`). r17 missed only
+one pin's slew (329.6 ps at SS on a 92 um net from a BUFx2). The repair
+makes that BUFx2 and its only load, another BUFx2, a pair of INVx3 of the
+same width (286.9 ps), and the same for one more pair at 312 ps. Every
+cell keeps its place, the check in the stage keeps the wires of seven of
+the eight pins, whose via pads lie on the new pins, and one net is routed
+again on its global-route guides (0 markers). A first version that also
+kept the eighth pin's wires, whose via pad only abutted the new pin,
+passed LVS and failed `parasitics`: extraction read that net as open (run
+r23). Buffers added or grown in
+earlier attempts left 415 and 422 markers (runs r19, r20). Excerpts:
+`runs/r23_tile_signoff_excerpt.txt`.
 
-The cluster's last whole sign-off run is that of run r13, which routed
-with no marker and failed on timing, electrical, clocks, LVS, equivalence
-against the synthesized netlist and the RTL, the tile abstract, and the
-levels check. Run r15 re-placed the cluster to remove the causes that r13
-and flat timing found, and reached global route; run r18 routed that
-placement to GDS (below):
+The cluster's whole run (run r18, 2 h 23 min, the first to complete)
+passes 21 checks, among them equiv, rtl, structure, crossings, mutants,
+macros, power, grid and drc (on 656 of its 3,276 windows), and fails or
+is open on (`runs/r18_cluster_whole_signoff_excerpt.txt`):
 
-* The far tiles' buses crossed up to three tiles on M6 with a BUFx4
-  repeater only in the channels between tiles. They now get a BUFx12f in
-  every channel from the tile's own to the one beside the column (4,200
-  repeaters). Setup at global route, without the scan hops, went from
-  -99.5 ps (repeaters only between tiles, with an M2 detour of 300 ps) to
-  0.0 ps on a lockup latch that borrows time and +3.4 ps on the worst flop
-  path; 71 pins still exceed the slew limit, 41 of them on the segment
-  over tile 0 to the column.
-* The near tiles' stations missed hold on their short buses. The column
-  is now balanced to the routed tile's views, with the near tiles' site
-  70 ps early: hold at global route is +15.6 ps at SS and +2.0 ps at FF.
-* The column's scan flops stood ahead of each chain's first lockup latch.
-  They now end each chain after the hop 4 latch, and scan_out's port
-  register is a column flop on the ungated clock. Sign-off's `equiv`,
-  `rtl`, `structure` and `crossings` pass on r15's global-routed netlist
-  (`runs/r15_grt_signoff_probe.txt`).
-* Routing on the routed tile's abstract (from run r14) removes the cause
-  of r13's five LVS shorts, but the detailed router takes about 2.5 times
-  the work on it: r15's first iteration took 1 h 35 min, and r15 has no
-  routed database.
-
-Run r18 builds the same placement again and, to route while the tile
-routes, builds the tree and routes on the global-routed tile's views
-(`CLUSTER_EARLY=1`). Its global route had no overflow, setup -0.5 ps
-without the scan hops and hold +9.1 ps at FF. An abstract blocked to the
-tile's edge with openings at the pins, meant to avoid both r13's shorts
-and the slow route, failed the router's pin access on two pins
-(DRT-0073), so r18 routed on the earlier abstract: 2 h 18 min on 6
-threads, no marker, at r13's pace, which places r15's slowness on the
-routed tile's abstract. Finished on the routed tile's views of run r17, it has GDS, and eight
-sign-off checks were run on it (`runs/r18_cluster_signoff_excerpt.txt`):
-`equiv`, `rtl`, `macros` and `structure` pass; setup is -31.0 ps at SS
-(9 endpoints, tile 3's selects; r13: -113.5 ps), hold -23.9 ps at SS and
--12.1 ps at FF on the AHB inputs, 519 pins exceed the slew limit (worst
-917 ps, bus repeater inputs on the far tiles' buses), the port register
-skew is 116.4 ps on one hop 0 lockup latch, and LVS finds one short to a
-tile's edge metal (r13: five). The flow's own timing on the finished
-cluster reads hold 100 ps worse than sign-off on paths between the
-column's gated and ungated trees; why was not found.
+* `slack`: setup -31.0 ps at SS (9 endpoints, tile 3's selects into its
+  input station), output setup -13.8 ps (ahb_hreadyout), hold -23.9 ps at
+  SS and -12.1 ps at FF on the AHB inputs into the slave's registers;
+* `electrical`: 519 pins over the slew limit, worst 917 ps; the worst net
+  leaves the M6 band: the global route took it up a channel on M3 and
+  along the middle channel on M4 (330 um, 134 um of M3), where the band
+  over tile column 0 reads 95 to 96% used in r18's congestion map;
+* `clocks`: port register skew 116.4 ps on one hop 0 lockup latch;
+* `routing` and `lvs`: 29 router-check markers and one short, all between
+  a tile's edge and a channel wire, since the route was made on the tile
+  abstract whose obstructions stop 0.3 um inside the edge;
+* `ir`: 2.67% on VDD at tile 3, the die's east end, against 2.0%;
+* `levels`: open in that run, which read r17's tile run. The cluster's
+  GDS has since been streamed again with r24's tile GDS, and `levels` run
+  alone on it passes its tile item; the cluster has had no whole run on
+  r24's tile.
 
 Open weaknesses, also listed in `signoff/pending` and the runs:
 
-* The tile's post-route buffer ECO (run r16) now routes only the nets it
-  changes, among the others' wires, and converges to a few hundred
-  markers; three attempts each stopped in the router's third iteration on
-  one register's scan input left without an access point (DRT-1231), whose
-  net the third attempt adds to the route. The stalled route of run r12
-  handed the router guides for every net over the existing wires.
+* The tile's buffer ECO (`tile_eco_buffers.tcl`, runs r16, r19, r20)
+  stays outside the chain: every attempt that added or grew cells on the
+  routed tile left hundreds of markers among the kept wires. The in-place
+  ECO that replaced it can only swap cells of equal width, so a future
+  slew or hold miss that needs a new cell has no routed-ECO path yet.
+* The in-place ECO's one rerouted net was routed on 10 threads (run r24),
+  and `make tile-backend` runs it on `THREADS` (8 by default): a rebuild
+  at 8 threads may route that net differently.
 * The tile's Liberty views keep the `scan_in` setup arcs; the cluster's
   functional sign-off SDC sets a false path to them, proved on the tile's
   netlist. Flat timing applies it through the hierarchical pins.
@@ -153,10 +138,19 @@ Open weaknesses, also listed in `signoff/pending` and the runs:
   drops sit at the west ends of the rows in the pin channel east of
   context memory 6 (x = 50.3 um, y = 166.6 um), fed from one core strap
   4.7 um away; the next grid change was not tried.
-* One pin of the tile is 9.6 ps over the slew limit at SS (run r17): a
-  larger driver needs the routed ECO of run r16.
-* The cluster's DRC was not judged: the top's deck covers 656 windows and
-  the whole run was stopped after 163 of them (about 4.5 h for all).
+* The project's own layout checks (`scripts/layout_checks.sh`: scan
+  flush, targets, IR split, flat timing, bus plan) were not run again on
+  run r24's tile; they stand on r17's. Its ECO changed two buffer pairs
+  on context memory write data, on no scan or port path.
+* The cluster's DRC was judged on the 656 windows (a fifth of the die's
+  3,276) that sign-off draws; the others were not run.
+* The far tiles' buses do not all fit the reserved M6 band: over tile
+  column 0 the band reads 95 to 96% used at global route (run r18), and
+  nets that the router moved off it run along the middle channel on M4
+  with M3 risers, which is where the cluster's 519 slew misses are. The
+  band's height, the number of bits per tile bus, or planned routes with
+  repeaters in the middle channel are for the next floorplan; none was
+  tried.
 * A post-route scan capture bench on the routed cluster was not run in
   this pass (it passed on the placed cluster); its bad input fails on the
   routed tile.
