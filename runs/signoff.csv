@@ -11,8 +11,8 @@ emu_cluster,excepted_endpoints,32
 emu_cluster,exceptions,3
 emu_cluster,hold_slack_ns,-0.023881
 emu_cluster,period_ns,1
-emu_cluster,power_mw,410.733
-emu_cluster,setup_slack_ns,-0.031044
+emu_cluster,power_mw,410.734
+emu_cluster,setup_slack_ns,-0.031111
 emu_cluster,synth_cells,16517
 emu_cluster,timed_endpoints,12194
 emu_cluster,wire_length_um,815493

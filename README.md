@@ -62,7 +62,10 @@ and are estimates.
 
 The tile is **signed off** (`SIGNOFF PASS`, run r24); the cluster, and so the design, is
 **not**. Both levels are routed to GDS and both have had a whole `signoff
-run` with `--record`: the tile in run r24, the cluster in run r18. Every
+run` with `--record`: the tile in run r24, the cluster on run r18's layout,
+first with r17's tile and then, streamed again, with r24's tile
+(`SIGNOFF OPEN`: 23 checks pass, levels and drc among them, and every
+miss is on the pending list; `runs/r18_cluster_r24_tile_signoff_excerpt.txt`). Every
 miss stands in `signoff/pending` with its figure, and the runs that found
 them have records in `runs/`.
 
@@ -99,10 +102,9 @@ is open on (`runs/r18_cluster_whole_signoff_excerpt.txt`):
   a tile's edge and a channel wire, since the route was made on the tile
   abstract whose obstructions stop 0.3 um inside the edge;
 * `ir`: 2.67% on VDD at tile 3, the die's east end, against 2.0%;
-* `levels`: open in that run, which read r17's tile run. The cluster's
-  GDS has since been streamed again with r24's tile GDS, and `levels` run
-  alone on it passes its tile item; the cluster has had no whole run on
-  r24's tile.
+* `levels`: open in that run, which read r17's tile run; it passes in the
+  second whole run, on the cluster's GDS streamed again with r24's tile.
+  Its other figures are within 0.1 ps of the first's (setup -31.1 ps).
 
 Open weaknesses, also listed in `signoff/pending` and the runs:
 
