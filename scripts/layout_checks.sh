@@ -50,6 +50,12 @@ check bus_plan             pass scripts/bus_plan/bus_plan.sh
 check bus_plan_bad         fail scripts/bus_plan/bus_plan.sh -b
 check latency              pass scripts/verify/latency.sh
 check reset_x              pass scripts/verify/reset_x.sh
+# The same two simulations on the routed netlists of both levels (Icarus,
+# with the kit's cell models)
+netlists=$logs/final_netlists.f
+printf '%s\n' build/emu_tile/final.v build/emu_cluster/final.v > "$netlists"
+check latency_netlist      pass scripts/verify/latency.sh -f "$netlists"
+check reset_x_netlist      pass scripts/verify/reset_x.sh -f "$netlists"
 
 cat "$summary"
 [ $failures -eq 0 ]

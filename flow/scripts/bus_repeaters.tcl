@@ -22,6 +22,23 @@
 # the tiles (run r09). Timing repair at the cluster runs with
 # -skip_buffer_removal so that they stay; set_dont_touch would stop
 # repair_design and hold repair from buffering before them (RSZ-3006).
+#
+# Heights and sides (run r33). At the tile pins' heights the far nets
+# crowded the band rows beside the tile's M6 straps, and the global router
+# moved some of them up to 37 um along the channels on M3 and M5: sign-off
+# read up to 525 ps of slew at SS on their repeaters' inputs (run r32). A
+# segment that stayed straight still read 330 to 340 ps over tile column
+# 0, where 635 nets share 899 tracks a band: 46 of its 55 fF was coupling
+# to the tracks on either side. So each far net gets a track of its own:
+# the band's M6 tracks clear of the tile's straps are shared out evenly,
+# in the order of the nets' pin heights (ties by tile column), and every
+# repeater of the net stands at its track's height, so that the net needs
+# no jog between channels and about one track in three stays empty. And
+# the repeaters stand at the channel's edge beside the busiest crossing:
+# in channel 0 at its east edge, in the others at their west edge, which
+# shortens the crossing of tile column 0 from 199 to about 190 um and
+# leaves the others at one tile pitch. The near tiles' repeaters keep
+# their pins' heights and the channel's middle.
 proc insert_bus_repeaters {cell near_cell} {
   set block [ord::get_db_block]
   set tiles {}
@@ -46,10 +63,15 @@ proc insert_bus_repeaters {cell near_cell} {
   set inserted 0
   set skipped 0
   set repeaters {}
+  set halo [ord::microns_to_dbu 1.0]
+  set cell_width [[[ord::get_db] findMaster $cell] getWidth]
+
+  # The tile pins to repeat, with their nets' far ends
+  set far_pins {}
+  set near_pins {}
   foreach inst $tiles {
     set column [lsearch -exact $lefts [[$inst getBBox] xMin]]
     if {$column < 0} { error "[$inst getName] stands in no tile column" }
-    set repeater_cell [expr {$column == 0 ? $near_cell : $cell}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -60,33 +82,140 @@ proc insert_bus_repeaters {cell near_cell} {
       set other [lindex $others 0]
       if {[[$other getInst] isBlock]} { incr skipped; continue }
       set box [$iterm getBBox]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      # Channels 0 to column lie between the column and this tile's pins.
-      # An input is repeated from the tile outward, an output from the
-      # column outward, so that each new repeater drives the last one.
-      set channels [lrange $channel_x 0 $column]
-      if {[$iterm isInputSignal]} {
-        set load $iterm
-        set order [lreverse $channels]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$column == 0} {
+        lappend near_pins [list $iterm $other $column $y $y]
       } else {
-        set load $other
-        set order $channels
+        lappend far_pins [list $iterm $other $column $y [[$inst getBBox] yMin]]
       }
-      foreach x $order {
-        set tag [regsub -all {\W} "[$inst getName]_${name}_[expr {round([ord::dbu_to_microns $x])}]" _]
-        insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [$load getName]] \
-            -location [list [ord::dbu_to_microns $x] $y] -buffer_name bus_rep_$tag -net_name bus_rep_$tag
-        # insert_buffer may add a number to the name: the repeater is the
-        # load's new driver.
-        set driver [[$load getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match *bus_rep_$tag* [[$driver getInst] getName]]} {
-          error "insert_buffer made no bus_rep_$tag"
+    }
+  }
+
+  # Each row's far nets onto its band's free M6 tracks, in order
+  set tech [ord::get_db_tech]
+  set m6 [$tech findLayer M6]
+  set grid [$block findTrackGrid $m6]
+  if {$grid eq "NULL"} { error "no M6 track grid" }
+  set track_ys [$grid getGridY]
+  set clearance [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]
+  source flow/scripts/tile_geometry.tcl
+  set assigned {}
+  foreach row_y [lsort -unique -integer [lmap pin $far_pins { lindex $pin 4 }]] {
+    set row_tile ""
+    foreach inst $tiles { if {[[$inst getBBox] yMin] == $row_y} { set row_tile $inst; break } }
+    set box [$row_tile getBBox]
+    set mirrored [expr {[$row_tile getOrient] eq "MX"}]
+    if {$mirrored} {
+      set low  [expr {[$box yMax] - [ord::microns_to_dbu $band_top]}]
+      set high [expr {[$box yMax] - [ord::microns_to_dbu $band_bottom]}]
+    } else {
+      set low  [expr {[$box yMin] + [ord::microns_to_dbu $band_bottom]}]
+      set high [expr {[$box yMin] + [ord::microns_to_dbu $band_top]}]
+    }
+    # The tile's own M6 shapes in the band (its straps), placed
+    set blocked {}
+    foreach mterm [[$row_tile getMaster] getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $m6} continue
+          if {$mirrored} {
+            set y0 [expr {[$box yMax] - [$shape yMax]}]
+            set y1 [expr {[$box yMax] - [$shape yMin]}]
+          } else {
+            set y0 [expr {[$box yMin] + [$shape yMin]}]
+            set y1 [expr {[$box yMin] + [$shape yMax]}]
+          }
+          if {$y1 > $low && $y0 < $high} { lappend blocked [list $y0 $y1] }
         }
-        set repeater [$driver getInst]
-        lappend repeaters [$repeater getName]
-        set load [$repeater findITerm A]
-        incr inserted
       }
+    }
+    set free {}
+    foreach ty $track_ys {
+      if {$ty - $clearance < $low || $ty + $clearance > $high} continue
+      set clear 1
+      foreach span $blocked {
+        if {$ty + $clearance > [lindex $span 0] && $ty - $clearance < [lindex $span 1]} { set clear 0; break }
+      }
+      if {$clear} { lappend free $ty }
+    }
+    set pins [lsort -integer -index 3 [lsort -integer -index 2 \
+        [lsearch -all -inline -exact -index 4 $far_pins $row_y]]]
+    set count [llength $pins]
+    set tracks [llength $free]
+    if {$count > $tracks} { error "band at y = [ord::dbu_to_microns $low] um: $count far nets for $tracks free tracks" }
+    set worst 0
+    for {set i 0} {$i < $count} {incr i} {
+      set pin [lindex $pins $i]
+      set ty [lindex $free [expr {int(($i + 0.5) * $tracks / double($count))}]]
+      set worst [expr {max($worst, abs($ty - [lindex $pin 3]))}]
+      lappend assigned [lreplace $pin 3 3 $ty]
+    }
+    puts [format "bus repeaters: band %.2f to %.2f um, %d far nets on %d free tracks, %.2f um from a pin at most" \
+        [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] $count $tracks [ord::dbu_to_microns $worst]]
+  }
+
+  # A far net's repeaters stand in the row that holds its track, side by
+  # side from the channel's edge: placed at one x, the legalizer moved
+  # them up to 3 um up or down instead, and the nets' two ends then sat in
+  # different gcell rows (run r33, first placement). The rows' end caps
+  # stand at the halo's edge, so the first slot starts beside them.
+  set end_cap [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set site_width [$row_height getWidth]
+  set row_height [$row_height getHeight]
+  set core_y     [[$block getCoreArea] yMin]
+  set slots      [dict create]
+  foreach pin [concat $near_pins $assigned] {
+    lassign $pin iterm other column y
+    set inst [$iterm getInst]
+    set name [[$iterm getMTerm] getName]
+    set repeater_cell [expr {$column == 0 ? $near_cell : $cell}]
+    set places {}
+    if {$column == 0} {
+      # The near tiles' repeaters stay at their pins' height, in the
+      # channel's middle.
+      set y [expr {$y - $row_height / 2}]
+      lappend places [lindex $channel_x 0]
+    } else {
+      set row [expr {int(floor(double($y - $core_y) / $row_height))}]
+      set y [expr {$core_y + $row * $row_height}]
+      for {set k 0} {$k <= $column} {incr k} {
+        set slot [expr {[dict exists $slots $k,$row] ? [dict get $slots $k,$row] : 0}]
+        dict set slots $k,$row [expr {$slot + 1}]
+        if {$k == 0} {
+          set edge [expr {[lindex $lefts 0] - $halo - $end_cap - ($slot + 1) * $cell_width}]
+          lappend places [expr {int(floor(double($edge) / $site_width)) * $site_width}]
+        } else {
+          set edge [expr {[lindex $lefts [expr {$k - 1}]] + $tile_width + $halo + $end_cap + $slot * $cell_width}]
+          lappend places [expr {int(ceil(double($edge) / $site_width)) * $site_width}]
+        }
+      }
+    }
+    # Channels 0 to column lie between the column and this tile's pins.
+    # An input is repeated from the tile outward, an output from the
+    # column outward, so that each new repeater drives the last one.
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+      set order [lreverse $places]
+    } else {
+      set load $other
+      set order $places
+    }
+    set y [ord::dbu_to_microns $y]
+    foreach x $order {
+      set tag [regsub -all {\W} "[$inst getName]_${name}_[expr {round([ord::dbu_to_microns $x])}]" _]
+      insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [$load getName]] \
+          -location [list [ord::dbu_to_microns $x] $y] -buffer_name bus_rep_$tag -net_name bus_rep_$tag
+      # insert_buffer may add a number to the name: the repeater is the
+      # load's new driver.
+      set driver [[$load getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match *bus_rep_$tag* [[$driver getInst] getName]]} {
+        error "insert_buffer made no bus_rep_$tag"
+      }
+      set repeater [$driver getInst]
+      lappend repeaters [$repeater getName]
+      set load [$repeater findITerm A]
+      incr inserted
     }
   }
   puts "bus repeaters: $inserted inserted, $skipped tile pins not on a two-pin net to the column"

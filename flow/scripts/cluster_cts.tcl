@@ -411,6 +411,55 @@ dict for {head groups} $branches {
   }
   puts [format "branch %-40s %3d delay buffers, latest group %.1f ps" $branch $count $arrival]
 }
+
+# The column's tree spreads its leaves over about 100 ps at SS, and the
+# balance above holds only its latest group's mean. The eight hop-0
+# lockup latches, which are port registers, shared a late leaf and read
+# 738 to 744 ps at SS in sign-off against the port registers' mean of
+# 685 (limit 50 ps, run r32). Each lockup latch of the column's tree moves
+# to the leaf within 60 um whose sinks' mean arrival at SS is nearest the
+# target: the same stages, another branch of the same tree.
+proc sink_latencies {corner} {
+  estimate_parasitics -placement
+  set latency {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set latency [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return $latency
+}
+set latency [sink_latencies ss]
+set column_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_site_column [$inst getName]]} continue
+  set times {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm getIoType] eq "INPUT" && [dict exists $latency $name]} { lappend times [dict get $latency $name] }
+  }
+  if {[llength $times]} { dict set column_leaves $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] }
+}
+set latches_moved 0
+foreach inst [$block getInsts] {
+  if {![string match *u_lockup_latch/u_latch [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  set leaf  [[[$clock getNet] getFirstOutput] getInst]
+  if {![dict exists $column_leaves $leaf]} continue
+  set best $leaf
+  set best_gap [expr {abs([dict get $column_leaves $leaf] - $target_ps)}]
+  dict for {other mean} $column_leaves {
+    if {[leaf_distance $other $clock] > 60.0} continue
+    if {abs($mean - $target_ps) < $best_gap} { set best $other; set best_gap [expr {abs($mean - $target_ps)}] }
+  }
+  set before [expr {[dict exists $latency [$inst getName]] ? [dict get $latency [$inst getName]] : 0.0}]
+  if {$best ne $leaf} {
+    $clock disconnect
+    $clock connect [[$best findITerm Y] getNet]
+    incr latches_moved
+  }
+  puts [format "lockup latch %s: %.1f ps on %s -> %s (leaf mean %.1f ps, target %.1f ps)" [$inst getName] \
+            $before [$leaf getName] [$best getName] [dict get $column_leaves $best] $target_ps]
+}
+puts "lockup latches moved to a leaf nearer the target: $latches_moved"
 detailed_placement
 
 # Timing repair leaves the trunk, the site roots and the delays alone.

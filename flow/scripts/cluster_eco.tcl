@@ -128,6 +128,59 @@ foreach pin [get_pins -hierarchical *] {
 puts [format "eco slew: %d pins over %.0f ps, %d drivers swapped, hold %.1f ps" $slew_pins $slew_target $slew_swaps [hold_worst]]
 
 # ==============================================================================
+# Setup
+# ==============================================================================
+# The data cells of a path under the setup target at SS take their SLVT
+# twins, a path at a time, kept only if hold stays at or above the lower
+# of its target and its figure before the swaps. Run r32's routed column
+# missed by 20.7 ps at sign-off on a packetizer's phase register into the
+# step counter: 14 logic stages, with OR5x1 cells of 60 to 85 ps, all LVT,
+# while the same path read +6.2 ps at placement.
+set setup_swaps 0
+set setup_undone 0
+set setup_limit 600
+set hold_floor [expr {min($hold_target, $hold_before_eco)}]
+set setup_tried {}
+for {set round 0} {$round < 30 && $setup_swaps < $setup_limit} {incr round} {
+  set paths [find_timing_paths -corner ss -path_delay max -slack_max $setup_target \
+                 -group_path_count 100 -endpoint_path_count 1]
+  if {![llength $paths]} break
+  set progress 0
+  foreach path $paths {
+    set batch {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_full_name $cell] in $setup_tried || [is_clock_cell $cell]} continue
+      lappend setup_tried [get_full_name $cell]
+      set twin [slvt_twin $cell]
+      if {$twin eq ""} continue
+      lappend batch [list $cell [get_property $cell ref_name] $twin]
+    }
+    if {![llength $batch]} continue
+    foreach item $batch { replace_cell [lindex $item 0] [lindex $item 2] }
+    if {[hold_worst] < $hold_floor} {
+      foreach item $batch { replace_cell [lindex $item 0] [lindex $item 1] }
+      incr setup_undone [llength $batch]
+      puts $log [format "undone   setup batch of %d at %s: hold %.1f ps" [llength $batch] \
+                     [get_full_name [get_property $path endpoint]] [hold_worst]]
+      continue
+    }
+    foreach item $batch {
+      puts $log [format "setup    %-64s %-28s -> %s" [get_full_name [lindex $item 0]] [lindex $item 1] [lindex $item 2]]
+    }
+    incr setup_swaps [llength $batch]
+    set progress 1
+  }
+  puts [format "eco setup round %d: setup %.1f ps at SS, hold %.1f ps, %d cells swapped" $round \
+            [worst ss max] [hold_worst] $setup_swaps]
+  if {!$progress} break
+}
+puts [format "eco setup: %d cells swapped, %d swaps undone for hold, setup %.1f ps at SS" \
+          $setup_swaps $setup_undone [worst ss max]]
+
+# ==============================================================================
 # Hold
 # ==============================================================================
 # A missing endpoint's register takes its SLVT twin, kept only if hold

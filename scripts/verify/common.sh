@@ -52,7 +52,14 @@ EOF
 # renamed to every threshold flavour, since only RVT models are installed.
 # Icarus gets them without specify blocks and with the timing checks'
 # delayed nets replaced by the pins, as it rejects some of the paths and
-# would leave those nets undriven.
+# would leave those nets undriven. The timing checks' own wires and gates
+# go too: the scan flops' models declare SI__bar after the function's
+# gates use it, which Icarus refuses on a routed netlist. Flop and latch
+# outputs get 50 ps, so that on a routed netlist a flop clocked a few
+# zero-delay gates later (behind the clock tree or a gate) still takes
+# its neighbour's old value. In the RTL only the clock gates and lockup
+# latches are kit cells; 50 ps on their outputs, a twentieth of the clock
+# period, changes no cycle there.
 kit_cells() {
   local simulator=$1 directory=$2
   local kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
@@ -63,8 +70,10 @@ kit_cells() {
     [ -f "$source" ] || fail "kit model $source is missing"
     case $simulator in
       icarus)
-        awk '/^[[:space:]]*specify/ { skip = 1 } !skip { print } /^[[:space:]]*endspecify/ { skip = 0 }' "$source" \
-          | sed -E '/^[[:space:]]*wire delayed_/d; s/\bdelayed_([A-Za-z0-9_]+)/\1/g' > "$directory/$library.v"
+        awk '/^[[:space:]]*specify/ { skip = 1 } /Additional timing wires/ { timing = 1 } /^endmodule/ { timing = 0 }
+             !skip && !timing { print } /^[[:space:]]*endspecify/ { skip = 0 }' "$source" \
+          | sed -E '/^[[:space:]]*wire delayed_/d; s/\bdelayed_([A-Za-z0-9_]+)/\1/g' \
+          | sed -E 's/^([[:space:]]*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.05 (\2, \3);/' > "$directory/$library.v"
         for flavour in L SL; do
           sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$directory/$library.v" > "$directory/${library}_$flavour.v"
         done

@@ -37,7 +37,7 @@ shift $((OPTIND - 1))
 [ $bad -eq 0 ] || [ -z "$list" ] || fail "-b works on the RTL and takes no -f"
 
 cd "$root"
-work=$root/build/verify/latency_$simulator$([ $bad -eq 1 ] && echo _bad || true)
+work=$root/build/verify/latency_$simulator$([ $bad -eq 1 ] && echo _bad || true)$([ -n "$list" ] && echo _netlist || true)
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -35,7 +35,7 @@ shift $((OPTIND - 1))
 [ $bad -eq 0 ] || [ -z "$list" ] || fail "-b works on the RTL and takes no -f"
 
 cd "$root"
-work=$root/build/verify/reset_x$([ $bad -eq 1 ] && echo _bad || true)
+work=$root/build/verify/reset_x$([ $bad -eq 1 ] && echo _bad || true)$([ -n "$list" ] && echo _netlist || true)
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -63,7 +63,7 @@ cells=$(kit_cells icarus "$work/kit") || exit 1
 
 # shellcheck disable=SC2086
 build icarus reset_x_tb "$work" $files $cells "$root/tests/reset_x/reset_x_tb.sv"
-simulate icarus "$work" 600 "+reset_cycles=$reset_cycles"
+simulate icarus "$work" 600 "+reset_cycles=$reset_cycles" $([ -n "$list" ] && echo +netlist || true)
 
 # ============================================================================
 # Verdict

@@ -144,15 +144,31 @@ module reset_x_tb;
     return (signal == 0) ? 128'd1 : 128'd0;
   endfunction
 
+  // On a routed netlist (+netlist) scan_out is the last flop of each
+  // stitched chain, whose inverting scan flops (QN only) and order decide
+  // its value: there it must only be known by its edge of reset. The RTL
+  // ties it low.
+  bit netlist;
+  initial netlist = $test$plusargs("netlist");
+
+  function automatic bit at_reset_value(input int signal, input logic [127:0] value);
+    if (netlist && signal == 4)
+      return !$isunknown(value);
+    return value === reset_value(signal);
+  endfunction
+
   // The reset chain of datasheet section 4.1: the AHB response and read
   // data from edge 1, the column's registers behind its reset register from
   // edge 2 (the per-tile reset register among them), and the tile's own
   // registers from edge 4, behind that register and the tile's.
   localparam int TILE_RESET_EDGES = 4;
 
+  // On a routed netlist, scan_out comes from the last flop of each chain,
+  // a column register behind the reset register: edge 2, as the others.
   function automatic int limit(input int signal);
     case (signal)
-      0, 1, 2, 4: return 1;
+      0, 1, 2:    return 1;
+      4:          return netlist ? 2 : 1;
       12, 13:     return TILE_RESET_EDGES;
       default:    return 2;
     endcase
@@ -240,7 +256,7 @@ module reset_x_tb;
       for (int s = 0; s < SIGNALS; s++)
         for (int t = 0; t < tiles_of(s); t++) begin
           value = probe(s, t);
-          if (value !== reset_value(s))
+          if (!at_reset_value(s, value))
             settled[s][t] = 0;
           else if (settled[s][t] == 0)
             settled[s][t] = reset_edges;
