@@ -46,6 +46,7 @@ check shift_hold_ff        pass scripts/timing/tile_shift_hold.sh
 check shift_hold_ff_bad    fail scripts/timing/tile_shift_hold.sh -b
 check flat_timing          pass scripts/timing/flat_timing.sh
 check flat_timing_bad      fail scripts/timing/flat_timing.sh -b
+check flat_skew_bad        fail scripts/timing/flat_timing.sh -k
 check bus_plan             pass scripts/bus_plan/bus_plan.sh
 check bus_plan_bad         fail scripts/bus_plan/bus_plan.sh -b
 check latency              pass scripts/verify/latency.sh

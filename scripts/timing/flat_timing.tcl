@@ -205,4 +205,8 @@ foreach tile [lsort -dictionary $tiles] {
   }
 }
 close $bus_report
+# ==============================================================================
+# Cross-level port-register skew
+# ==============================================================================
+source scripts/timing/flat_port_skew.tcl
 puts "FLAT $mode $corner done"
