@@ -236,21 +236,45 @@ include flow/handoff.mk
 # ==============================================================================
 # Sign-off of both levels
 # ==============================================================================
-# Builds both levels to GDS and their views, runs sign-off on the tile and
-# then the cluster, each whole, and the project's own layout checks. Every
-# step runs even after an earlier one fails; the target fails if any did.
+# Builds both levels to GDS and their views, runs sign-off on each level,
+# whole and recorded in runs/signoff.csv, and the project's own layout
+# checks. The levels run side by side: once the tile is placed, the rest
+# of the tile's flow and its sign-off run on THREADS cores while the
+# cluster is placed on CLUSTER_THREADS cores; once the tile's global-routed
+# views are written, the cluster's tree and route follow on them
+# (CLUSTER_EARLY = 1, the default). The cluster's ECO and finish then read
+# the routed tile's views, as its sign-off does. Stage times go to build/stage_times.txt, and each
+# side's make output to build/signoff_chain_*.log. Every step runs even
+# after an earlier one fails; the target fails if any did.
 .PHONY: signoff layout-checks
 
+CLUSTER_THREADS := 7
+SIGNOFF_ARGS    :=
+
 signoff:
-	$(MAKE) tile-backend
-	-$(MAKE) tile-signoff
-	$(MAKE) cluster-backend
-	-$(MAKE) cluster-signoff
+	@mkdir -p build
+	rm -f build/signoff_chain_grt_views
+	$(MAKE) tile-views
+	( $(MAKE) tile-grt-views && touch build/signoff_chain_grt_views && $(MAKE) tile-backend && \
+	  { $(MAKE) tile-signoff SIGNOFF_ARGS=--record || true; } ) > build/signoff_chain_tile.log 2>&1 & \
+	tile=$$!; cluster_rc=0; tile_rc=0; \
+	$(MAKE) cluster-place THREADS=$(CLUSTER_THREADS) > build/signoff_chain_cluster.log 2>&1 || cluster_rc=$$?; \
+	while [ ! -e build/signoff_chain_grt_views ] && kill -0 $$tile 2> /dev/null; do sleep 20; done; \
+	if [ $$cluster_rc -eq 0 ] && [ -e build/signoff_chain_grt_views ]; then \
+	  $(MAKE) cluster-route THREADS=$(CLUSTER_THREADS) >> build/signoff_chain_cluster.log 2>&1 || cluster_rc=$$?; \
+	else cluster_rc=1; fi; \
+	wait $$tile || tile_rc=$$?; \
+	tail -n 5 build/signoff_chain_tile.log build/signoff_chain_cluster.log; \
+	test $$tile_rc -eq 0 && test $$cluster_rc -eq 0
+	$(MAKE) cluster-backend THREADS=$(CLUSTER_THREADS)
+	-$(MAKE) cluster-signoff SIGNOFF_ARGS=--record
 	-$(MAKE) layout-checks
 	grep -h "^SIGNOFF" build/signoff/emu_tile/*.log build/signoff/emu_cluster/*.log 2>/dev/null || true
 	test "$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/emu_tile/report.json)" = PASS
 	test "$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/emu_cluster/report.json)" = PASS
-	scripts/layout_checks.sh > /dev/null
+	test -s build/layout_checks.txt && ! grep -q '^FAIL' build/layout_checks.txt
 
-layout-checks: $(TILE)/final.odb $(CLUSTER)/final.odb
+# The checks read the final databases as they stand and never start a flow
+# stage; a missing file fails its check.
+layout-checks:
 	scripts/layout_checks.sh

@@ -140,4 +140,4 @@ $(TILE)/views/emu_tile_%.lib: $(TILE)/final.odb $(TILE)/final.spef \
 # Sign-off
 # ==============================================================================
 tile-signoff: $(TILE)/final.gds $(TILE)/final.odb
-	signoff run signoff/emu_tile.toml -j $(THREADS)
+	signoff run signoff/emu_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
