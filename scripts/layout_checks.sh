@@ -49,6 +49,9 @@ check flat_timing_bad      fail scripts/timing/flat_timing.sh -b
 check flat_skew_bad        fail scripts/timing/flat_timing.sh -k
 check bus_plan             pass scripts/bus_plan/bus_plan.sh
 check bus_plan_bad         fail scripts/bus_plan/bus_plan.sh -b
+# LAYOUT_RUN names the run in the generated margins table.
+check tile_margins         pass python3 scripts/bus_plan/tile_margins.py build/flat_timing "${LAYOUT_RUN:-of build/}" doc/tile_margins_table.rst
+check tile_margins_bad     fail python3 scripts/bus_plan/tile_margins.py -b build/flat_timing bad "$logs/tile_margins_bad.rst"
 check latency              pass scripts/verify/latency.sh
 check reset_x              pass scripts/verify/reset_x.sh
 # The same two simulations on the routed netlists of both levels (Icarus,
