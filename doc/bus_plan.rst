@@ -12,9 +12,8 @@ Eight-Tile LUT Emulation Cluster Bus Plan
 Each of the eight tiles (``u_tile_0`` to ``u_tile_7``) exchanges 219
 signals with the column on the west edge of the cluster. They form the
 seven buses listed below, and every tile pin other than ``clk`` and the
-supply pins belongs to exactly one of them. References to the datasheet
-are to Eight-Tile LUT Emulation Cluster, and the ports are described in
-Eight-Tile LUT Emulation Cluster Interface (section 2).
+supply pins belongs to exactly one of them. The ports are described in
+Eight-Tile LUT Emulation Cluster Interface, section 2.
 
 =============  =========================================  ====  =========
 Bus            Tile ports                                 Bits  Direction
@@ -38,10 +37,10 @@ the table generator and the flat timing read.
 Every functional bus runs from a register at one end to a register at the
 other, one in the tile and one in the column, and no register lies in the
 channels. A transfer over any of these buses therefore takes one cycle in
-all eight positions. The position changes only the wire and repeater
-delay, which must fit in the 0.62 ns that the datasheet leaves outside the
-tile (section 10.1). The stations of tile ``t`` are listed below under
-their names in the two netlists.
+all eight positions. The position changes only the wire and repeater delay,
+which must fit in the 0.62 ns left outside the tile (Eight-Tile LUT
+Emulation Cluster, section 10.1). The stations of tile ``t`` are listed
+below under their names in the two netlists.
 
 =============  =======================================================  ==============================  ============
 Bus            Column station                                           Tile station                    Tile clock
@@ -56,16 +55,16 @@ configuration  ``g_packetizer[t].u_packetizer/cfg_valid``,              ``config
 reset          ``g_tile_control[t].u_tile_control/tile_rst_n``          ``control/reset_n_q``           free-running
 =============  =======================================================  ==============================  ============
 
-The column's network registers are clocked by the station gate, which
-opens on the same advance edges as the tiles' core gates (datasheet
-section 3.1). The latencies that follow are listed below.
+The column's network registers are clocked by the station gate, which opens
+on the same advance edges as the tiles' core gates (Eight-Tile LUT Emulation
+Cluster, section 3.1). The latencies that follow are listed below.
 
 ==========================  ======  =================================================
 Transfer                    Cycles  Registers
 ==========================  ======  =================================================
 tile to tile, network       4       ``net_out_data``, input station, switch register,
                                     ``net_in_data`` port register
-link to tile, tile to link  4       datasheet section 3.1
+link to tile, tile to link  4       Eight-Tile LUT Emulation Cluster, section 3.1
 step index, run and enable  1       control register, tile port register
 configuration flit          1       packetizer flit register, loader port register
 reset                       1       per-tile reset register, tile reset register
@@ -76,25 +75,26 @@ A bit produced by step ``s`` is in the destination tile's pool in step
 per-tile reset register follows the column's reset register by one cycle.
 None of these figures depends on where the tile stands.
 
-The scan bus has no register at the column end. Chain ``k`` passes a
-lockup latch at each of its five hops (datasheet section 6), so a tile's
-``scan_in`` bit comes from the latch of its hop and its ``scan_out`` bit
-goes to the latch of the next hop. ``scan_en`` comes from the cluster's
-``scan_en`` port through a buffer tree shared by the tiles, and reaches
-the tile's scan flops and clock-gate test enables without a register.
+The scan bus has no register at the column end. Chain ``k`` passes a lockup
+latch at each of its five hops (Eight-Tile LUT Emulation Cluster,
+section 6), so a tile's ``scan_in`` bit comes from the latch of its hop and its
+``scan_out`` bit goes to the latch of the next hop. ``scan_en`` comes from
+the cluster's ``scan_en`` port through a buffer tree shared by the tiles,
+and reaches the tile's scan flops and clock-gate test enables without a
+register.
 
-3. Layer plan
-=============
+3. Layers
+=========
 
 The tile routes on M1 to M6 and keeps its own M6 signal wiring out of a
-reserved band, the middle third of its height, which leaves a third of
-its M6 tracks to the cluster. The band runs from y = 62.4 um to 124.6 um
-of the tile outline, so it lies at the same height in the north row (R0)
-and the south row (MX). It holds 972 M6 tracks, and the tile's six strap
-pairs at a 10.8 um pitch leave 899 of them free (band report of run r25,
-datasheet section 9.2). The 219 bus pins are on M4 at the tile's west edge
-within the band's height, and ``clk`` is on the south edge. The use of each
-layer is listed below.
+reserved band, the middle third of its height, which leaves a third of its
+M6 tracks to the cluster. The band runs from y = 62.4 um to 124.6 um of the
+tile outline, so it lies at the same height in the north row (R0) and the
+south row (MX). It holds 972 M6 tracks, and the tile's six strap pairs at a
+10.8 um pitch leave 899 of them free (band report of run r25, Eight-Tile LUT
+Emulation Cluster, section 9.2). The 219 bus pins are on M4 at the tile's
+west edge within the band's height, and ``clk`` is on the south edge. The
+use of each layer is listed below.
 
 ========  ===========================================  =========================
 Layer     Over a tile                                  Column and channels
@@ -107,9 +107,9 @@ M7        cluster signals, clock and supply straps     cluster signals and clock
 M8, M9    supply mesh only                             supply mesh only
 ========  ===========================================  =========================
 
-The abstract's obstructions reach the tile's edge on every layer, except
-in a window 0.3 um deep around the pins of each edge and layer (Tile
-Budgets, section 5).
+The abstract's obstructions reach the tile's edge on every layer, except in
+a window 0.3 um deep around the pins of each edge and layer (Eight-Tile LUT
+Emulation Cluster Tile Budgets, section 5).
 
 The cluster's global route assigns signals to M2 to M7 and the clock to M5
 to M7, with a capacity adjustment of 0.25 on every layer from M2 to M7
@@ -132,31 +132,31 @@ Tile column  Bus nets, both rows  Bus nets a row  Share of 899 tracks
 2            428                  214             24%
 ===========  ===================  ==============  ===================
 
-No bus net left the band in run r25. The global-route stage stops if any
-bus net leaves it, because the nets moved off the band in run r18 carried
-its worst slews. Each far bus drops from M6 to its tile's M4 pins in the
-channel just west of the tile. Channel 0, between the column and tile
-column 0, is 11.84 um wide, the channels between tile columns
-11.72 um and the middle channel between the rows 9.72 um (datasheet
+No bus net left the band in run r25. The global-route stage stops if any bus
+net leaves it, because the nets moved off the band in run r18 carried its
+worst slews. Each far bus drops from M6 to its tile's M4 pins in the channel
+just west of the tile. Channel 0, between the column and tile column 0, is
+11.84 um wide, the channels between tile columns 11.72 um and the middle
+channel between the rows 9.72 um (Eight-Tile LUT Emulation Cluster,
 section 9.3). The middle channel also carries the clock trunk.
 
 4. Repeaters
 ============
 
 At placement the cluster flow puts repeaters on every tile's buses
-(``flow/scripts/bus_repeaters.tcl``), ahead of design repair. Every
-two-pin net between the column and a tile gets one repeater in each
-channel from the tile's own (the channel just west of it) to channel 0
-(between the column and the first tile column), at the height of the tile
-pin, so that each segment runs straight along the band for at most one
-tile pitch (198.72 um). The repeater beside the tile pin gives the tile the
-load that its port budget assumes; the one in channel 0 takes the bus over
-tile 0 to the column. The far tiles' repeaters are BUFx12f, which drives
-a tile pitch of M6 (about 46 fF) in 36 ps at SS where BUFx4 takes 84 ps;
-the near tiles (0 and 4), whose short buses miss hold rather than setup,
-get one BUFx4 in channel 0. The scan nets and ``clk`` are left out. The
-repeaters by tile are listed below, with the counts of run r15 and the
-channel centres of the floorplan on the common track grid (datasheet
+(``flow/scripts/bus_repeaters.tcl``), ahead of design repair. Every two-pin
+net between the column and a tile gets one repeater in each channel from the
+tile's own (the channel just west of it) to channel 0 (between the column
+and the first tile column), at the height of the tile pin, so that each
+segment runs straight along the band for at most one tile pitch (198.72 um).
+The repeater beside the tile pin gives the tile the load that its port
+budget assumes, and the one in channel 0 takes the bus over tile 0 to the
+column. The far tiles' repeaters are BUFx12f, which drives a tile pitch of
+M6 (about 46 fF) in 36 ps at SS where BUFx4 takes 84 ps. The near tiles
+(0 and 4), whose short buses miss hold rather than setup, get one BUFx4 in
+channel 0. The scan nets and ``clk`` are left out. The repeaters by tile are
+listed below, with the counts of run r15 and the channel centres of the
+floorplan on the common track grid (Eight-Tile LUT Emulation Cluster,
 section 9.3).
 
 =====  ===============  ==============================  =============
@@ -172,7 +172,7 @@ total                                                   4,200
 With BUFx4 in the channels between tiles only (runs r09 to r14), the
 router took some of the last segments over tile 0 down a channel and
 along the middle channel on M2, and repair's buffers there moved off the
-band: one such segment took 300 ps at SS, and setup at global route was
+band. One such segment took 300 ps at SS, and setup at global route was
 -99.5 ps without the scan hops. With the repeaters above it was 0.0 ps,
 on a lockup latch that borrows time, and +3.4 ps on the worst flop path
 (run r15, global route).
@@ -238,19 +238,19 @@ conditions below.
 SPEF. Both must fail.
 
 The table in section 7 comes from the routed cluster of run r32, with the
-tile of run r31 in all eight positions, and from the flat timing run on
-them (``runs/r32_flat_timing_summary.txt``). No bus misses setup at SS or
-hold at FF there. Hold at SS, which the table does not give, is met on
-every bus too: its worst across the levels is +7.7 ps (tile 4 into the
-column) in ``func``, and shift is met at both corners with ``scan_en``
-held and free. The one flat timing miss of r32 lies inside the column
-(setup -20.7 ps at SS, a packetizer's ``phase_q`` to the step counter),
-on no tile bus. Run r18's table, on the global-routed tile's views, had
-tile 3's selects at -11.2 ps and tile 7's configuration at -19.8 ps of
-setup at SS, and the scan buses of tiles 2, 5 and 6 at -25.4 to -33.0 ps
-of hold at SS. r32 differs from r18 by the changes of runs r25 to r32
-(records in ``runs/``), among them a column balanced to the routed tile's
-views, whose clock insertion is 42 ps (SS) below the global-routed tile's.
+tile of run r31 in all eight positions, and from the flat timing run on them
+(``runs/r32_flat_timing_summary.txt``). No bus misses setup at SS or hold at
+FF there. Hold at SS, which the table does not give, is also met on every
+bus. Its worst across the levels is +7.7 ps (tile 4 into the column) in
+``func``, and shift is met at both corners with ``scan_en`` held and free.
+The one flat timing miss of run r32 lies inside the column (setup -20.7 ps
+at SS, a packetizer's ``phase_q`` to the step counter), on no tile bus.
+Run r18's table, on the global-routed tile's views, had tile 3's selects at
+-11.2 ps and tile 7's configuration at -19.8 ps of setup at SS, and the scan
+buses of tiles 2, 5 and 6 at -25.4 to -33.0 ps of hold at SS. Run r32
+differs from run r18 by the changes of runs r25 to r32 (records in
+``runs/``), among them a column balanced to the routed tile's views, whose
+clock insertion is 42 ps (SS) below the global-routed tile's.
 
 7. Table
 ========

@@ -6,37 +6,44 @@
 Design Review
 =============
 
-1. Review of the plan
-=====================
+1. Review of the architecture
+=============================
 
-The plan was reviewed against the requirements before design work began,
-by working concrete cases through it. Every finding is a case that fails,
-and the table below gives each one with its fix and the run that must
-show the fix. Section numbers refer to the Eight-Tile LUT Emulation
-Cluster datasheet. Every bench run named below passes on the RTL, as do
-the four-state reset simulation and the latency measurement (4 cycles on
-all 80 pairs). For DR-6 the congestion map of the current tile's global
-route is committed (run r10: no overflow at a 0.10 layer adjustment, and
-detailed routing to no marker). For DR-9 the cluster's global route has no
-overflow once the router's halving of M6 over the tiles is taken out (runs
-r08 and r11; map committed), and run r25's, with no M6 adjustment, keeps
-every bus net on the band at about 70% of its free tracks over tiles 0
-and 4. For DR-10 the routed tile's shift-mode hold at FF, with no ECO, is
-+1.3 ps in the project's sta check and -4.1 ps in sign-off's shift mode,
-which keeps the D-pin checks (run r10). For DR-8,
-flat timing on the routed cluster (run r13) shows the finding again
-despite the fix: the paths between tile 3 and the column miss setup at SS
-by up to 68.4 ps outbound and 72.2 ps inbound, and tile 7's by 94.0 ps,
-because each stage of a far bus over a tile takes 140 to 220 ps. Run r15
-puts a BUFx12f repeater in every channel from the tile's pins to the
-column, and its global route reads 0.0 ps of setup at SS without the scan
-hops (a lockup latch that borrows time; +3.4 ps on the worst flop path).
-Run r18, routed and timed flat with the tile of run r17, still misses at
-SS by 11.2 ps on tile 3's selects and by 19.8 ps into tile 7, so the
-finding stays open. For R2-1, run r13 times shift with ``scan_en`` left
-free, so that the gated registers are timed: setup is met at both corners,
-and hold misses by 62.4 ps at SS and 14.1 ps at FF on the near tiles'
-buses, as in ``func``.
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it. Every finding is a case that
+fails. Section numbers refer to the datasheet, Eight-Tile LUT Emulation
+Cluster.
+
+Every bench run named below passes on the RTL, as do the four-state reset
+simulation and the latency measurement (4 cycles on all 80 pairs). For
+DR-6 the congestion map of the current tile's global route is committed
+(run r10, with no overflow at a 0.10 layer adjustment and detailed routing
+to no marker). For DR-9 the cluster's global route has no overflow once
+the router's halving of M6 over the tiles is taken out (runs r08 and r11,
+map committed), and run r25's, with no M6 adjustment, keeps every bus net
+on the band at about 70% of its free tracks over tiles 0 and 4. For DR-10
+the routed tile's shift-mode hold at FF, with no ECO, is +1.3 ps in the
+project's sta check and -4.1 ps in sign-off's shift mode, which keeps the
+D-pin checks (run r10).
+
+For DR-8, flat timing on the routed cluster (run r13) shows the finding
+again despite the fix. The paths between tile 3 and the column miss setup
+at SS by up to 68.4 ps outbound and 72.2 ps inbound, and tile 7's by
+94.0 ps, because each stage of a far bus over a tile takes 140 to 220 ps.
+Run r15 puts a BUFx12f repeater in every channel from the tile's pins to
+the column, and its global route reads 0.0 ps of setup at SS without the
+scan hops (on a lockup latch that borrows time, with +3.4 ps on the worst
+flop path). Run r18, routed and timed flat with the tile of run r17, still
+misses at SS by 11.2 ps on tile 3's selects and by 19.8 ps into tile 7,
+so the finding stays open.
+
+For R2-1, run r13 times shift with ``scan_en`` left free, so that the
+gated registers are timed. Setup is met at both corners, and hold misses
+by 62.4 ps at SS and 14.1 ps at FF on the near tiles' buses, as in
+``func``.
+
+The findings are listed below, each with its fix and the run that must
+show the fix.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +181,7 @@ same way. The cases found are listed below with their status.
        the final parasitics, failing if any scan flop is unclocked
        (section 13).
      - that run
-     - open, planned for the first full pass
+     - open, to be run in the first full pass
    * - R2-2
      - Stop, reload and start ran one step with a context word of the
        wrong schedule.
@@ -212,18 +219,18 @@ same way. The cases found are listed below with their status.
 ========================================================
 
 The change that puts the cluster on a common track grid was read against
-the datasheet, the interface and the locked limits before its runs are
-relied on. It places the tiles on an 8.64 um grid with placement
-blockages over the edge strips, blocks the tile's abstract to its edge
-with windows at the pins, shares the column's clock trunk ahead of its
-clock gate and gives M6 no capacity adjustment behind a band report that
-gates detailed routing. It also reads the SDC again after the global
-route's parasitics, raises the hold margin to 20 ps at both corners, sets
-M7 at 5.4 um and M8 at 12.5 um, and times the finish on the Verilog-linked
-netlist. The registered AHB-Lite outputs of run r26 were read with it.
-Run r25's record stops before its detailed route, so no figure below
-comes from a routed layout of this change. Section numbers refer to the
-datasheet, as above.
+Eight-Tile LUT Emulation Cluster, Eight-Tile LUT Emulation Cluster Interface
+and the locked limits before its runs are relied on. It places the tiles on
+an 8.64 um grid with placement blockages over the edge strips, blocks the
+tile's abstract to its edge with windows at the pins, shares the column's
+clock trunk ahead of its clock gate and gives M6 no capacity adjustment
+behind a band report that gates detailed routing. It also reads the SDC
+again after the global route's parasitics, raises the hold margin to 20 ps
+at both corners, sets M7 at 5.4 um and M8 at 12.5 um, and times the finish
+on the Verilog-linked netlist. The registered AHB-Lite outputs of run r26
+were read with it. Run r25's record stops before its detailed route, so no
+figure below comes from a routed layout of this change. Section numbers
+refer to the datasheet, as above.
 
 The findings are listed below, most important first, each with its
 resolution or the question left open and the run or test that must
@@ -390,11 +397,11 @@ settle it.
        address phase is sampled only with HSEL and HREADY high, and
        HREADYOUT is 1 from the first edge of reset. The responses of
        section 4.4 and of Eight-Tile LUT Emulation Cluster Interface,
-       section 5, match the RTL. The
-       bench, however, always returns the cluster's own HREADYOUT as
-       HREADY, so a transfer to the cluster held in its address phase by
-       another slave's wait states is never simulated, although the new
-       response flops decode the address phase on HREADY.
+       section 5, match the RTL. The bench, however, always returns the
+       cluster's own HREADYOUT as HREADY, so a transfer to the cluster held
+       in its address phase by another slave's wait states is never
+       simulated, although the new response flops decode the address
+       phase on HREADY.
      - minor
      - A bench case in which HREADY is held low for a few cycles, as
        another slave would hold it, with a transfer to the cluster waiting

@@ -11,9 +11,8 @@ Eight-Tile LUT Emulation Cluster Interface
 
 The cluster (``emu_cluster``) has one clock and one synchronous reset.
 Every other port is sampled or driven on the rising edge of ``clk``, and
-the AHB-Lite and link ports are on the west edge. References to the
-datasheet are to Eight-Tile LUT Emulation Cluster, and other section
-numbers point into this document. The ports are listed below.
+the AHB-Lite and link ports are on the west edge. The ports are listed
+below.
 
 =================  ===  =====  =====  ===========  ==========================================================
 Port               Dir  Width  Clock  Reset value  Description
@@ -46,7 +45,7 @@ no HPROT, HBURST or HMASTLOCK input, so the burst type is not decoded
 and every beat of a burst is handled as a transfer of its own. Scan
 chain ``k`` (0 to 3) runs through chain ``k`` of tiles 0 to 3 and then
 the column, and chain ``k + 4`` through chain ``k`` of tiles 4 to 7 and
-then the column (datasheet section 6).
+then the column (Eight-Tile LUT Emulation Cluster, section 6).
 
 2. Tile ports
 =============
@@ -56,7 +55,7 @@ the west edge except ``clk``. The ``ctl_``, ``cfg_`` and ``net_`` ports and
 ``rst_n`` are registered at the port inside the tile. The registers for
 ``ctl_*``, ``cfg_*`` and ``rst_n`` run on the free-running clock, and those
 for ``net_*`` on the core gate, which opens only on advance edges
-(datasheet section 4.2). The ports are listed below.
+(Eight-Tile LUT Emulation Cluster, section 4.2). The ports are listed below.
 
 ==================  ===  =====  ============  ===========  =====================================================
 Port                Dir  Width  Clocked by    Reset value  Description
@@ -76,9 +75,10 @@ Port                Dir  Width  Clocked by    Reset value  Description
 ``scan_out``        out  4                    0 in RTL     scan chain outputs
 ==================  ===  =====  ============  ===========  =====================================================
 
-The column registers that drive the tile's inputs are 0 from the second
-edge of reset on, and the tile's own registers from the fourth, because
-the tile's reset follows the column's by two cycles (datasheet section 4.1).
+The column registers that drive the tile's inputs are 0 from the second edge
+of reset on, and the tile's own registers from the fourth, because the
+tile's reset follows the column's by two cycles (Eight-Tile LUT Emulation
+Cluster, section 4.1).
 
 3. Address map
 ==============
@@ -167,26 +167,27 @@ Bit    Name            Meaning
 4      TIMING_ERROR    a timed start was cancelled or a timed count was not ahead when written
 =====  ==============  ======================================================================
 
-A start issues steps 0 to N-1 and repeats them without a gap. A stop
-always takes effect at the end of an emulated cycle, and a restart
-continues the run exactly (datasheet section 4.2). A stop pending before
-the edge that issues step N-1 ends that emulated cycle, and one requested
-at that edge or later ends the next. The first ``ctl_run = 1`` after a
-CONTROL.START is registered at the first edge E after the one that ends
-the write's data phase for which the packetizers are ready and RUNNING is
-0 before E, and not at the edge right after a CLEAR. A timed start
-registers it at the edge at which TIMEBASE leaves the START_AT count, and
-a timed stop is requested at the edge at which TIMEBASE leaves the STOP_AT
+A start issues steps 0 to N-1 and repeats them without a gap. A stop always
+takes effect at the end of an emulated cycle, and a restart continues the
+run exactly (Eight-Tile LUT Emulation Cluster, section 4.2). A stop pending
+before the edge that issues step N-1 ends that emulated cycle, and one
+requested at that edge or later ends the next. The first ``ctl_run = 1``
+after a CONTROL.START is registered at the first edge E after the one that
+ends the write's data phase for which the packetizers are ready and RUNNING
+is 0 before E, and not at the edge right after a CLEAR. A timed start
+registers it at the edge at which TIMEBASE leaves the START_AT count, and a
+timed stop is requested at the edge at which TIMEBASE leaves the STOP_AT
 count. A START_AT or STOP_AT count is ahead of TIMEBASE when
-``(count - TIMEBASE) mod 2^32`` is between 1 and 2^31 - 1 at the write.
-The count is checked at the edge after the write, and in the cycle
-between STATUS shows START_PENDING (or STOP_PENDING) for it. A read of
-TIMEBASE returns the count that the edge ending its data phase leaves.
+``(count - TIMEBASE) mod 2^32`` is between 1 and 2^31 - 1 at the write. The
+count is checked at the edge after the write, and in the cycle between
+STATUS shows START_PENDING (or STOP_PENDING) for it. A read of TIMEBASE
+returns the count that the edge ending its data phase leaves.
 
-CYCLE_COUNT counts the issues of step N-1 outside the stop tail (datasheet
-section 4.3), so it is the number of emulated cycles begun. RUNNING stays
-1 for one edge after ``ctl_run`` falls, while the tiles still hold it, and
-a START in that cycle is ignored like any START while running.
+CYCLE_COUNT counts the issues of step N-1 outside the stop tail (Eight-Tile
+LUT Emulation Cluster, section 4.3), so it is the number of emulated cycles
+begun. RUNNING stays 1 for one edge after ``ctl_run`` falls, while the tiles
+still hold it, and a START in that cycle is ignored like any START while
+running.
 
 4. Configuration packets
 ========================
@@ -210,11 +211,12 @@ Flit   ``cfg_data``
 5      data[31:24]
 =====  ===========================================
 
-The tile's loader collects the eight beats of a word in any order and
-writes the word into its context memory after the eighth. The packetizers
-are ready when every holding register is empty and no ``cfg_valid`` has
-been registered high for three cycles. The last word write then lies
-behind every context read of the next start (datasheet section 4.5).
+The tile's loader collects the eight beats of a word in any order and writes
+the word into its context memory after the eighth. The packetizers are ready
+when every holding register is empty and no ``cfg_valid`` has been
+registered high for three cycles. The last word write then lies behind
+every context read of the next start (Eight-Tile LUT Emulation Cluster,
+section 4.5).
 
 5. Transfers and responses
 ==========================
@@ -327,7 +329,7 @@ outcome in each case is listed below.
    * - Context read and loader write
      - They never meet. A start registers ``ctl_run`` no earlier than one
        edge after the last word write, and the first read comes two edges
-       later (datasheet section 4.5).
+       later (Eight-Tile LUT Emulation Cluster, section 4.5).
    * - Unused operand select code (96 to 127)
      - The operand is 0.
    * - Unused switch select code (9 to 15)
@@ -343,13 +345,13 @@ outcome in each case is listed below.
    * - Schedule loaded while stopped, then restarted
      - The new schedule takes effect from its word 0. The fields whose
        step offset crosses the boundary come from the words in use at each
-       edge (datasheet section 4.2).
+       edge (Eight-Tile LUT Emulation Cluster, section 4.2).
 
 7. Reset and CLEAR
 ==================
 
 ``rst_n`` is synchronous. The AHB address-phase registers are cleared by
-``rst_n`` directly, the slave, packetizers, run control, timebase and
+``rst_n`` directly. The slave, packetizers, run control, timebase and
 stations leave reset from the column's reset register, and every tile
 leaves reset two cycles after the column. Net-state memory is not cleared
 by reset, and a word never written since power-up reads back undefined.

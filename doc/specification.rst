@@ -82,11 +82,11 @@ switch selects              [1963:1836]   received bit i at 1836+4i        +4
 spare, not registered       [2047:1964]
 ==========================  ============  ===============================  ====
 
-So word ``w`` carries the truth tables and operand selects of step ``w``,
-the output selects of step ``w-1``, the read-back selects of step ``w+1``,
-the net-state read addresses of step ``w+2``, and the switch selects for
-the bits received in step ``w+4``, all modulo N. The context register
-holds bits [1963:0] only.
+Word ``w`` therefore carries the truth tables and operand selects of step
+``w``, the output selects of step ``w-1``, the read-back selects of step
+``w+1``, the net-state read addresses of step ``w+2``, and the switch
+selects for the bits received in step ``w+4``, all modulo N. The context
+register holds bits [1963:0] only.
 
 2.3 Output selector, read-back selector and switch selects
 ----------------------------------------------------------
@@ -117,10 +117,10 @@ the numbering resumes at restart.
 Edge   Event
 =====  =====================================================================
 0      ``ctl_step`` registered at the port
-1      context memories read word ``s``; net-state reads issued for step ``s``
-2      context register loaded with word ``s``; ``readback_q`` loaded for step ``s``
-3      ``lut_q`` loaded with step ``s``'s results; ``rx_delay_q`` takes ``net_in_data``
-4      net-state write of step ``s`` at address ``s``; ``net_out_data`` and ``net_out_sel`` loaded
+1      context memories read word ``s``, net-state reads issued for step ``s``
+2      context register loaded with word ``s``, ``readback_q`` loaded for step ``s``
+3      ``lut_q`` loaded with step ``s``'s results, ``rx_delay_q`` takes ``net_in_data``
+4      net-state write of step ``s`` at address ``s``, ``net_out_data`` and ``net_out_sel`` loaded
 =====  =====================================================================
 
 At edge 4 of step ``s`` the context register holds word ``s+1``, so
@@ -150,7 +150,8 @@ returns an undefined value.
 
 Configuration arrives as packets on the 9-wire channel ``cfg_valid``,
 ``cfg_data[7:0]``. A packet is six consecutive flits with ``cfg_valid``
-high. Packets may follow each other with no gap.
+high. Packets may follow each other with no gap. The flits are listed
+below.
 
 =====  ============================================
 Flit   ``cfg_data``
@@ -174,9 +175,9 @@ loader never back-pressures.
 2.7 Clock gates
 ---------------
 
-Each tile has three clock gates, each an ``ICGx*`` cell behind a wrapper,
-with ``scan_en`` on the test enable and the tile's registered reset
-forcing it open.
+Each tile has three clock gates. Each is an ``ICGx*`` cell behind a
+wrapper, with ``scan_en`` on the test enable, and the tile's registered
+reset forces it open. The gates are listed below.
 
 =======  ================================================  ==================================
 Gate     Registers                                         Enable
@@ -196,9 +197,10 @@ are on the core gate.
 3.1 Stations and latency
 ------------------------
 
-Every path passes four registers, port registers included, each hop one
-cycle. The latency from station 1 to station 4 inclusive is 4 cycles for
-all 80 pairs (64 tile pairs, 8 link-to-tile, 8 tile-to-link).
+Every path passes four registers, port registers included, and each hop
+takes one cycle. The latency from station 1 to station 4 inclusive is 4
+cycles for all 80 pairs (64 tile pairs, 8 link-to-tile, 8 tile-to-link).
+The stations of each path are listed below.
 
 =======  ===========================  ==========================  ==========================
 Station  Tile to tile                 Link to tile                Tile to link
@@ -257,7 +259,7 @@ The column drives each tile's ``ctl_step`` (step index), ``ctl_run`` and
 ``ctl_enable`` (the tile's bit of TILE_ENABLE) from registers of its own.
 
 A start issues steps 0, 1, 2, ... on ``ctl_step`` with ``ctl_run`` high,
-one per cycle, wrapping from N-1 to 0 with no gap. The tile derives two
+one per cycle, wrapping from N-1 to 0 with no gap. The tile derives three
 enables from its registered ``ctl_run`` (``run_q``), its two delayed copies
 (``run_d1``, ``run_d2``) and ``ctl_enable``:
 
@@ -269,22 +271,22 @@ load         ``run_q & run_d1 & enable``                    context register
 advance      ``run_q & run_d1 & run_d2 & enable``           core gate, net-state reads and writes
 ===========  ============================================  ========================================
 
-The first two edges after a start therefore only fetch: the context
-register is loaded with word 0 while word 1 is read behind it, and the
-datapath advances from the third edge. The column's stations advance on
-``run_q & run_d2``, computed from its own delayed copies of ``ctl_run``.
-The column never leaves a one-cycle gap in ``ctl_run``: a start registers
-``ctl_run = 1`` only while STATUS.RUNNING is 0, which is at least two
-edges after ``ctl_run`` fell (section 4.3). The two conditions therefore
+The first two edges after a start therefore only fetch. The context register
+is loaded with word 0 while word 1 is read behind it, and the datapath
+advances from the third edge. The column's stations advance on
+``run_q & run_d2``, computed from its own delayed copies of ``ctl_run``. The
+column never leaves a one-cycle gap in ``ctl_run``, because a start
+registers ``ctl_run = 1`` only while STATUS.RUNNING is 0, which is at least
+two edges after ``ctl_run`` fell (section 4.3). The two conditions therefore
 give the same advance edges.
 
 A stop takes effect at the end of an emulated cycle. When a stop is
 pending before the edge that issues step N-1, the column issues step 0 and
 step ``1 mod N`` after it and then drops ``ctl_run``. A stop requested at
 that edge or later ends the next emulated cycle. The two steps after step
-N-1 are the stop tail. The last advance edge then loads
-the context register with word 0 and ``lut_q`` with step N-1's results, and
-every datapath and station register holds from there. The next start
+N-1 are the stop tail. The last advance edge then loads the context
+register with word 0 and ``lut_q`` with step N-1's results, and every
+datapath and station register holds from there. The next start
 issues step 0 again, so the two fetch edges load the context register with
 word 0 again and read word 1 behind it. A restart therefore continues the
 run exactly, and a schedule loaded while stopped takes effect from its
@@ -356,7 +358,7 @@ STATUS.RUNNING is 1 from the edge that registers the first
 which is the last advance edge of the run. START while RUNNING is 1 is
 ignored, and a timed start that matches while RUNNING is 1 is cancelled
 with TIMING_ERROR, so a new run cannot begin before the tiles have seen
-``ctl_run`` low. STEP is the step counter: it reads the next step to
+``ctl_run`` low. STEP is the step counter. It reads the next step to
 issue, and 0 while stopped. CYCLE_COUNT counts the issues of step N-1
 that begin an emulated cycle, that is all of them except those of the
 stop tail, which are issues of step N-1 only when N is 1 or 2.
@@ -382,17 +384,18 @@ state, so each takes one wait state. The slave decides their response in
 the wait state, the first cycle of the data phase, from the column's state
 in that cycle, and drives it from the second cycle on.
 
-Addresses below 0x20000 form the configuration window, which is
-write-only: HADDR[4:2] is the tile, HADDR[7:5] the beat, HADDR[13:8] the
-word and HADDR[16:14] the memory. A read of the window returns 0 with
-OKAY. A configuration write gets ERROR and has no effect when the cluster
-is running or a start is pending (either kind), or when the tile has a
-partly filled word with another memory or word. Otherwise it enters the
-tile's holding register, with further wait states while the holding
-register is full (section 4.5).
+Addresses below 0x20000 form the configuration window, which is write-only.
+In the window, HADDR[4:2] is the tile, HADDR[7:5] the beat, HADDR[13:8] the
+word and HADDR[16:14] the memory. A read of the window returns 0 with OKAY.
+A configuration write gets ERROR and has no effect when the cluster is
+running or a start is pending (either kind), or when the tile has a partly
+filled word with another memory or word. Otherwise it enters the tile's
+holding register, with further wait states while the holding register is
+full (section 4.5).
 
 The registers lie at 0x20000 and above. Unlisted addresses read 0 and
-ignore writes, with OKAY.
+ignore writes, with OKAY. The registers are listed below by their offset
+from 0x20000.
 
 =======  ===============  ====  =========================================================
 Offset   Register         Acc.  Fields
@@ -447,35 +450,36 @@ follows the holding register of the cycle before. The beat enters the
 holding register at the edge that ends the data phase. At the first edge
 at which the holding register is full and the channel is free, the
 packet's first flit is registered on ``cfg_valid`` and ``cfg_data`` and
-the holding register empties. The other five flits follow on the next five edges, and
-the channel is free again at the sixth, so packets may run back to back.
+the holding register empties. The other five flits follow on the next
+five edges, and the channel is free again at the sixth, so packets may run
+back to back.
 
 The packetizers are ready before an edge E when every holding register is
 empty and no ``cfg_valid`` was registered high at edges E-3, E-2 and E-1.
 With the last flit registered at edge L, the tile writes the word at edge
 L+3, and a start can register ``ctl_run`` at edge L+4 at the earliest, so
-the first context read comes at L+6.
-The column keeps, for each tile, the memory, word and beat-valid bits of
-the word being filled, and clears them when all eight beats have been
-accepted.
+the first context read comes at L+6. The column keeps, for each tile, the
+memory, word and beat-valid bits of the word being filled, and clears them
+when all eight beats have been accepted.
 
 5. Ports
 ========
 
 Every port and register of both levels is listed, with its reset value
-and timing, in Eight-Tile LUT Emulation Cluster Interface.
+and timing, in Eight-Tile LUT Emulation Cluster Interface, sections 1 to 3.
 
 6. Scan
 =======
 
 Every register is a scan flop. Each tile has four chains (``scan_in[3:0]``,
 ``scan_out[3:0]``), stitched after placement. The cluster has eight
-chains: chain ``k`` (0 to 3) runs from ``scan_in[k]`` through chain ``k``
+chains. Chain ``k`` (0 to 3) runs from ``scan_in[k]`` through chain ``k``
 of tiles 0, 1, 2 and 3, then through a segment of the column's flops, to
-``scan_out[k]``; chains 4 to 7 do the same through tiles 4 to 7. A lockup
-latch sits at each hop between levels: at ``scan_in``, between tiles, and
-between the row's last tile and the column. In the RTL the tiles' ``scan_out`` are tied low and the
-cluster's chains pass straight through the lockup latches.
+``scan_out[k]``, and chains 4 to 7 do the same through tiles 4 to 7. A
+lockup latch sits at each hop between levels: at ``scan_in``, between
+tiles, and between the row's last tile and the column. In the RTL the
+tiles' ``scan_out`` are tied low and the cluster's chains pass straight
+through the lockup latches.
 
 7. Latency for the schedule compiler
 ====================================
@@ -522,21 +526,22 @@ which fits 2,048 bits for L up to 33. The range accepted for the design is
 of 32 LUT evaluations per tile per cycle needs every one of 32 units in
 every step, so L stays at 32.
 
-The cell counts are listed below. The planned figures come from the
-architecture plan. The first synthesis (ORFS, slow corner, LVT, hierarchy
-kept) gave the tile 58% more cells than planned. The 128 operand
-selectors take about 20,900 of them (163 cells each, as trees of small
-AND-OR gates), and the context register takes 6,110 for its 1,964 flops
-with their synchronous reset. The function stays as it is, and the planned size
-and the tile outline are corrected to the synthesised figures.
+The first synthesis (ORFS, slow corner, LVT, hierarchy kept) gave the
+tile 58% more cells than the figure set at the architecture stage. The
+128 operand selectors take about 20,900 of them (163 cells each, as trees
+of small AND-OR gates), and the context register takes 6,110 for its 1,964
+flops with their synchronous reset. The function is kept as it is, and
+the architecture figure and the tile outline are corrected to the
+synthesised figures. The cell counts are listed below, with the
+architecture figures beside the synthesised ones.
 
-=============  =========  ===========  ======  ========
-Level          Planned    Synthesised  Macros  Count
-=============  =========  ===========  ======  ========
-tile           27,000     42,616       10      8
-column         15,000     16,517       0       1
-cluster        231,000    357,445      80
-=============  =========  ===========  ======  ========
+=============  ============  ===========  ======  ========
+Level          Architecture  Synthesised  Macros  Count
+=============  ============  ===========  ======  ========
+tile           27,000        42,616       10      8
+column         15,000        16,517       0       1
+cluster        231,000       357,445      80
+=============  ============  ===========  ======  ========
 
 9. Floorplan
 ============
@@ -546,9 +551,10 @@ cluster        231,000    357,445      80
 
 The tile outline follows from its macro area, the placed cell area and
 the 52% utilization target (cells, taps and macros counted together). The
-area figures are listed below. The cell area is that of the first placed
-tile with scan flops, port buffers and repair buffers, about 0.11 um² a
-cell. The plan's 27,000 cells at 3,130 um² would have given 176 x 176 um.
+cell area is that of the first placed tile with scan flops, port buffers
+and repair buffers, about 0.11 um² a cell. The architecture figure of
+27,000 cells at 3,130 um² would have given 176 x 176 um. The area figures
+are listed below.
 
 =====================  ======  =============  ==========
 Item                   Count   Size (um)      Area (um²)
@@ -616,13 +622,14 @@ total                                                        219
 
 Tiles 1 to 3 give 3 x 219 = 657 signals over tile 0 (576 of them network
 bits), 73% of the 899 free tracks. At the global route of run r25 the band
-report counts 631 bus nets over tile 0 and as many over tile 4, about 70%
-of the free tracks (Bus Plan, section 3). The cluster's global route gives
-M6 no capacity adjustment, and the stage stops if any bus net leaves the
-band. None did in run r25. The far buses drop from M6 to the destination
-tile's M4 pins in the channel just west of it. Their repeaters sit in the
-channels, one tile pitch (198.72 um) apart, from the channel beside the
-tile's pins to the one beside the column. Tiles have no feedthrough ports.
+report counts 631 bus nets over tile 0 and as many over tile 4, about 70% of
+the free tracks (Eight-Tile LUT Emulation Cluster Bus Plan, section 3). The
+cluster's global route gives M6 no capacity adjustment, and the stage stops
+if any bus net leaves the band. None did in run r25. The far buses drop from
+M6 to the destination tile's M4 pins in the channel just west of it. Their
+repeaters sit in the channels, one tile pitch (198.72 um) apart, from the
+channel beside the tile's pins to the one beside the column. Tiles have no
+feedthrough ports.
 
 9.3 Cluster
 -----------
@@ -670,9 +677,9 @@ on the cluster's, so the south row keeps M2 and M4, the pins' layer, on
 track, which puts its north edge at 189.0 um, and its M6 tracks are off
 the cluster's. Tile 3's port field is at x = 648.0 um, 608 um from the
 column's east edge and about 630 um from its stations. The column is
-40 x 386 um (15,440 um²). Its 16,517
-synthesised cells at the tile's average size take about 1,820 um², 12% of it,
-which leaves room to place the stations where the buses arrive.
+40 x 386 um (15,440 um²). Its 16,517 synthesised cells at the tile's
+average size take about 1,820 um², 12% of it, which leaves room to place
+the stations where the buses arrive.
 
 10. Timing budgets
 ==================
@@ -754,23 +761,23 @@ The column's registers are balanced to the tiles' port registers, not to
 the tiles' ``clk`` pins. The clock tree uses the insertion delay in the
 tile's timing views to do this, so a column station and the tile port
 register that it exchanges data with see the same clock arrival. What
-remains between them is the derate on the unshared
-path (section 10.1) and the skew that sign-off checks at the port
-registers.
+remains between them is the derate on the unshared path (section 10.1)
+and the skew that sign-off checks at the port registers.
 
-The column's gated and ungated trees share the delay that matches the
-tiles' insertion, ahead of the column's clock gate, so the two differ only
-by the gate and a few buffers (run r25: 14 shared BUFx2 delay cells, and 8
-more on the ungated tree). Built apart, the two trees parted by tens of
-picoseconds between SS and FF (run r18). The registers west of tile
-column 0, the hop-0 lockup latches in channel 0 among them, belong to the
-column's tree and are not a site of their own.
+The column's gated and ungated trees share the delay that matches the tiles'
+insertion, ahead of the column's clock gate, so the two differ only by the
+gate and a few buffers (14 shared BUFx2 delay cells in run r25, and 8 more
+on the ungated tree). Built apart, the two trees parted by tens of
+picoseconds between SS and FF (run r18). The registers west of tile column
+0, the hop-0 lockup latches in channel 0 among them, belong to the column's
+tree and are not a site of their own.
 
 Inside the tile, the memory clock pins are taken off the separate macro
 tree that the flow builds by default and are hung on the register tree.
 The context register takes the memory read data about 0.30 ns after the
-memory clock (a hand estimate), and the net-state reads feed ``readback_q``, so the memories
-and the registers they talk to are balanced on one tree. Memory inputs are
+memory clock (a hand estimate), and the net-state reads feed
+``readback_q``, so the memories and the registers they talk to are
+balanced on one tree. Memory inputs are
 about 6 ps short of hold at FF before skew by hand calculation, so each
 may need one or two delay cells after clock tree synthesis.
 
@@ -819,21 +826,20 @@ The standard cells take their activity from the bench's workload run.
 13. Scan implementation
 =======================
 
-Most of a tile's scan flops are in the context register (1,964), the
-loader buffer (256), the port registers (about 210), the net-state hold
-register (128), and ``lut_q``, ``readback_q`` and ``rx_delay_q`` (96).
-A tile's four chains hold 676 or 677 flops each (run r17's scan shift
-check).
-Each cluster chain holds four of them and a column segment of 347 or 348
-flops (run r18's placement), 3,051 to 3,056 flops in all, besides its five
-lockup latches. At 100 MHz a full load of a cluster chain therefore takes
-about 3,060 shift cycles, or 30.6 us.
+Most of a tile's scan flops are in the context register (1,964), the loader
+buffer (256), the port registers (about 210), the net-state hold register
+(128), and ``lut_q``, ``readback_q`` and ``rx_delay_q`` (96). A tile's four
+chains hold 676 or 677 flops each (run r17's scan shift check). Each cluster
+chain holds four of them and a column segment of 347 or 348 flops (run r18's
+placement), 3,051 to 3,056 flops in all, besides its five lockup latches. At
+100 MHz a full load of a cluster chain therefore takes about 3,060 shift
+cycles, or 30.6 us.
 
-The scan flop in use (``SDFHx*``) has only a QN output, so every flop inverts
-the shifted value. The value leaving a chain is the value entering it,
-inverted once for each flop on the way, and the scan shift simulation
-predicts each chain's output from its flop count. The lockup latches at
-the hops between levels have a true output and do not invert.
+The scan flop in use (``SDFHx*``) has only a QN output, so every flop
+inverts the shifted value. The value leaving a chain is the value entering
+it, inverted once for each flop on the way, and the scan shift simulation
+predicts each chain's output from its flop count. The lockup latches at the
+hops between levels have a true output and do not invert.
 
 The clock gates take ``scan_en`` on their test enable, so every gate is
 open during shift. The sign-off modes hold ``scan_en`` by case analysis,

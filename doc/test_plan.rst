@@ -23,7 +23,7 @@ written as 64 hexadecimal digits, and describes one clock cycle. Line 0 is
 the first cycle of the simulation. The inputs of line ``k`` are applied
 after the rising edge that starts cycle ``k`` (the bench applies them at
 the falling edge), and the outputs are compared just before the rising
-edge that ends cycle ``k``.
+edge that ends cycle ``k``. The fields of a line are listed below.
 
 ========  ==================  =================================================
 Bits      Field               Meaning
@@ -40,18 +40,19 @@ Bits      Field               Meaning
 91:60     ``link_in``         input
 92        hreadyout           expected ``ahb_hreadyout``
 93        hresp               expected ``ahb_hresp``
-94        check response      1: compare ``ahb_hreadyout`` and ``ahb_hresp``
-95        check read data     1: compare ``ahb_hrdata``
+94        check response      1 to compare ``ahb_hreadyout`` and ``ahb_hresp``
+95        check read data     1 to compare ``ahb_hrdata``
 127:96    hrdata              expected ``ahb_hrdata``
 159:128   link_out            expected ``link_out``
-191:160   link mask           1 in bit ``i``: compare ``link_out[i]``
+191:160   link mask           1 in bit ``i`` to compare ``link_out[i]``
 199:192   tag                 marks a cycle for the bench's figures
 255:200   reserved            0
 ========  ==================  =================================================
 
 ``scan_en`` and ``scan_in`` are held at 0 by the bench.
 
-Tags mark the data phases of reads whose data the bench keeps:
+Tags mark the data phases of reads whose data the bench keeps. The tags
+are listed below.
 
 ===  ==========================================
 Tag  Read data kept
@@ -65,7 +66,8 @@ Tag  Read data kept
 3. Parameter file
 =================
 
-The parameter file holds 32-bit words, one per line, in hexadecimal.
+The parameter file holds 32-bit words, one per line, in hexadecimal. The
+words are listed below.
 
 ====  ============================================================
 Word  Meaning
