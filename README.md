@@ -234,10 +234,10 @@ Only the ASAP7 kit is used.
 | `make cluster` | cluster synthesis through placement |
 | `make tile-backend` | tile clock tree, routing, GDS and views |
 | `make tile-signoff` | the tile's whole `signoff run` |
-| `make cluster-backend` | cluster clock tree on the routed tile's views, global route with the band gate, routing on the routed tile's abstract, finish and GDS |
-| `make cluster-backend CLUSTER_EARLY=1` | the same, with the clock tree and routing on the global-routed tile's views, so that the cluster can be routed while the tile is; the routed cluster is then read back with the routed tile's views (`7_2_views`) for its finish and GDS |
-| `make signoff` | both levels to GDS, both whole sign-off runs, and `scripts/layout_checks.sh` |
-| `scripts/layout_checks.sh` | the project's own checks on the routed levels, each with its bad input: scan shift and capture, scan proofs, targets, flat timing, bus plan, latency, reset |
+| `make cluster-backend` | cluster clock tree and routing on the global-routed tile's views, so that the cluster can be routed while the tile is, with the global route's band gate; the routed cluster is then read back with the routed tile's views (`7_2_views`) for its ECO, finish and GDS |
+| `make cluster-backend CLUSTER_EARLY=0` | the same with the clock tree and routing on the routed tile's views |
+| `make signoff` | both levels to GDS side by side (tile on 8 threads, cluster on 7), both whole sign-off runs with `--record`, and `scripts/layout_checks.sh` |
+| `scripts/layout_checks.sh` | the project's own checks on the routed levels, each with its bad input: scan shift and capture, scan proofs, targets, flat timing with the cross-level port-register skew, bus plan, margins by tile position, latency and reset on the RTL and on the routed netlists |
 | `make handoff` | each level's GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes, read back and listed in `build/handoff/MANIFEST.txt` (`make handoff-check-bad` shows the read-back failing on a bad Liberty) |
 | `scripts/timing/flat_timing.sh` | flat timing across both levels at SS and FF, per bus and tile |
 | `scripts/bus_plan/bus_plan.sh` | regenerates `doc/bus_plan_table.rst` from the routed cluster and the flat timing run |
