@@ -142,11 +142,11 @@ set setup_limit 600
 set hold_floor [expr {min($hold_target, $hold_before_eco)}]
 set setup_tried {}
 for {set round 0} {$round < 30 && $setup_swaps < $setup_limit} {incr round} {
-  set paths [find_timing_paths -corner ss -path_delay max -slack_max $setup_target \
-                 -group_path_count 100 -endpoint_path_count 1]
-  if {![llength $paths]} break
-  set progress 0
-  foreach path $paths {
+  # The paths are read to the end before the first swap, which frees them.
+  set batches {}
+  foreach path [find_timing_paths -corner ss -path_delay max -slack_max $setup_target \
+                    -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
     set batch {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -158,24 +158,25 @@ for {set round 0} {$round < 30 && $setup_swaps < $setup_limit} {incr round} {
       if {$twin eq ""} continue
       lappend batch [list $cell [get_property $cell ref_name] $twin]
     }
-    if {![llength $batch]} continue
+    if {[llength $batch]} { lappend batches [list $endpoint $batch] }
+  }
+  if {![llength $batches]} break
+  foreach entry $batches {
+    lassign $entry endpoint batch
     foreach item $batch { replace_cell [lindex $item 0] [lindex $item 2] }
     if {[hold_worst] < $hold_floor} {
       foreach item $batch { replace_cell [lindex $item 0] [lindex $item 1] }
       incr setup_undone [llength $batch]
-      puts $log [format "undone   setup batch of %d at %s: hold %.1f ps" [llength $batch] \
-                     [get_full_name [get_property $path endpoint]] [hold_worst]]
+      puts $log [format "undone   setup batch of %d at %s: hold %.1f ps" [llength $batch] $endpoint [hold_worst]]
       continue
     }
     foreach item $batch {
       puts $log [format "setup    %-64s %-28s -> %s" [get_full_name [lindex $item 0]] [lindex $item 1] [lindex $item 2]]
     }
     incr setup_swaps [llength $batch]
-    set progress 1
   }
   puts [format "eco setup round %d: setup %.1f ps at SS, hold %.1f ps, %d cells swapped" $round \
             [worst ss max] [hold_worst] $setup_swaps]
-  if {!$progress} break
 }
 puts [format "eco setup: %d cells swapped, %d swaps undone for hold, setup %.1f ps at SS" \
           $setup_swaps $setup_undone [worst ss max]]
