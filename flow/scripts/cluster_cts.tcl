@@ -412,54 +412,71 @@ dict for {head groups} $branches {
   puts [format "branch %-40s %3d delay buffers, latest group %.1f ps" $branch $count $arrival]
 }
 
-# The column's tree spreads its leaves over about 100 ps at SS, and the
-# balance above holds only its latest group's mean. The eight hop-0
-# lockup latches, which are port registers, shared a late leaf and read
-# 738 to 744 ps at SS in sign-off against the port registers' mean of
-# 685 (limit 50 ps, run r32). Each lockup latch of the column's tree moves
-# to the leaf within 60 um whose sinks' mean arrival at SS is nearest the
-# target: the same stages, another branch of the same tree.
-proc sink_latencies {corner} {
-  estimate_parasitics -placement
-  set latency {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict set latency [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners $corner] * 1e12}]
-  }
-  return $latency
+# The lockup latches open on the falling edge, which sign-off's skew check
+# takes as their clock arrival. At the column tree's ungated leaves it
+# comes about 48 ps after the rising edge at SS, through the branch's
+# delay buffers: the hop-0 latches read 792 to 805 ps at SS against the
+# port registers' mean of 744, and the flops on the same leaf 747 (run
+# r34, limit 50 ps). Each latch of the column's tree moves to the output
+# of the tree's buffer within 100 um whose falling edge lies nearest the
+# column's mean at SS and FF, usually one level above the leaves.
+proc edge_arrival {pin edge corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] $edge]
+  return [expr {[dict get $times clk $corner] * 1e12}]
 }
-set latency [sink_latencies ss]
-set column_leaves {}
+estimate_parasitics -placement
+set column_sum {ss 0.0 ff 0.0}
+set column_count 0
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  if {[string match *u_lockup_latch* [get_full_name $pin]]} continue
+  foreach corner {ss ff} { dict set column_sum $corner [expr {[dict get $column_sum $corner] + [dict get $corners $corner] * 1e12}] }
+  incr column_count
+}
+set column_mean [dict map {corner sum} $column_sum { expr {$sum / $column_count} }]
+puts [format "column sinks: %d, mean %.1f ps at SS, %.1f ps at FF" $column_count [dict get $column_mean ss] [dict get $column_mean ff]]
+set tree_buffers {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_clk_site_column [$inst getName]]} continue
-  set times {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[$iterm getIoType] eq "INPUT" && [dict exists $latency $name]} { lappend times [dict get $latency $name] }
-  }
-  if {[llength $times]} { dict set column_leaves $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] }
+  if {![string match *_clk_site_column [$inst getName]]} continue
+  if {[$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} continue
+  lappend tree_buffers $inst
+}
+proc tap_cost {buffer} {
+  set output [[$buffer findITerm Y] getName]
+  return [expr {max(abs([edge_arrival $output fall ss] - [dict get $::column_mean ss]),
+                    abs([edge_arrival $output fall ff] - [dict get $::column_mean ff]))}]
 }
 set latches_moved 0
+set column_latches {}
 foreach inst [$block getInsts] {
   if {![string match *u_lockup_latch/u_latch [$inst getName]]} continue
   set clock [$inst findITerm CLK]
-  set leaf  [[[$clock getNet] getFirstOutput] getInst]
-  if {![dict exists $column_leaves $leaf]} continue
-  set best $leaf
-  set best_gap [expr {abs([dict get $column_leaves $leaf] - $target_ps)}]
-  dict for {other mean} $column_leaves {
-    if {[leaf_distance $other $clock] > 60.0} continue
-    if {abs($mean - $target_ps) < $best_gap} { set best $other; set best_gap [expr {abs($mean - $target_ps)}] }
+  set driver [[[$clock getNet] getFirstOutput] getInst]
+  if {$driver ni $tree_buffers} continue
+  lappend column_latches $inst
+  set best $driver
+  set best_cost [tap_cost $driver]
+  foreach buffer $tree_buffers {
+    if {[leaf_distance $buffer $clock] > 100.0} continue
+    set cost [tap_cost $buffer]
+    if {$cost < $best_cost} { set best $buffer; set best_cost $cost }
   }
-  set before [expr {[dict exists $latency [$inst getName]] ? [dict get $latency [$inst getName]] : 0.0}]
-  if {$best ne $leaf} {
+  puts [format "lockup latch %s: %s -> %s (falling edge %.1f ps at SS, %.1f ps at FF at its output)" [$inst getName] \
+            [$driver getName] [$best getName] [edge_arrival [[$best findITerm Y] getName] fall ss] \
+            [edge_arrival [[$best findITerm Y] getName] fall ff]]
+  if {$best ne $driver} {
     $clock disconnect
     $clock connect [[$best findITerm Y] getNet]
     incr latches_moved
   }
-  puts [format "lockup latch %s: %.1f ps on %s -> %s (leaf mean %.1f ps, target %.1f ps)" [$inst getName] \
-            $before [$leaf getName] [$best getName] [dict get $column_leaves $best] $target_ps]
 }
-puts "lockup latches moved to a leaf nearer the target: $latches_moved"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach inst $column_latches {
+  set clock [[$inst findITerm CLK] getName]
+  puts [format "lockup latch %s: falling edge %.1f ps at SS, %.1f ps at FF" [$inst getName] \
+            [edge_arrival $clock fall ss] [edge_arrival $clock fall ff]]
+}
+puts "lockup latches moved to an earlier tap: $latches_moved"
 detailed_placement
 
 # Timing repair leaves the trunk, the site roots and the delays alone.
