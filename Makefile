@@ -238,14 +238,15 @@ include flow/handoff.mk
 # ==============================================================================
 # Builds both levels to GDS and their views, runs sign-off on each level,
 # whole and recorded in runs/signoff.csv, and the project's own layout
-# checks. The levels run side by side: once the tile is placed, the rest
-# of the tile's flow and its sign-off run on THREADS cores while the
-# cluster is placed on CLUSTER_THREADS cores; once the tile's global-routed
-# views are written, the cluster's tree and route follow on them
-# (CLUSTER_EARLY = 1, the default). The cluster's ECO and finish then read
-# the routed tile's views, as its sign-off does. Stage times go to build/stage_times.txt, and each
-# side's make output to build/signoff_chain_*.log. Every step runs even
-# after an earlier one fails; the target fails if any did.
+# checks. The cluster is placed on CLUSTER_THREADS cores while the tile's
+# flow runs on THREADS; its tree and route wait for the routed tile's
+# views (CLUSTER_EARLY = 0), while the tile's sign-off runs. The cluster's
+# sign-off and the layout checks then run side by side. Run r34 built the
+# cluster's tree on the global-routed tile's views, whose insertion is
+# 42 ps over the routed tile's at SS, and flat timing then missed hold by
+# 32.1 ps at SS from the tiles' port registers into the column. Stage
+# times go to build/stage_times.txt, and each step's make output to
+# build/signoff_chain_*.log. The target fails if any step did.
 .PHONY: signoff layout-checks
 
 CLUSTER_THREADS := 7
@@ -253,22 +254,23 @@ SIGNOFF_ARGS    :=
 
 signoff:
 	@mkdir -p build
-	rm -f build/signoff_chain_grt_views
 	$(MAKE) tile-views
-	( $(MAKE) tile-grt-views && touch build/signoff_chain_grt_views && $(MAKE) tile-backend && \
-	  { $(MAKE) tile-signoff SIGNOFF_ARGS=--record || true; } ) > build/signoff_chain_tile.log 2>&1 & \
+	$(MAKE) tile-backend > build/signoff_chain_tile.log 2>&1 & \
 	tile=$$!; cluster_rc=0; tile_rc=0; \
 	$(MAKE) cluster-place THREADS=$(CLUSTER_THREADS) > build/signoff_chain_cluster.log 2>&1 || cluster_rc=$$?; \
-	while [ ! -e build/signoff_chain_grt_views ] && kill -0 $$tile 2> /dev/null; do sleep 20; done; \
-	if [ $$cluster_rc -eq 0 ] && [ -e build/signoff_chain_grt_views ]; then \
-	  $(MAKE) cluster-route THREADS=$(CLUSTER_THREADS) >> build/signoff_chain_cluster.log 2>&1 || cluster_rc=$$?; \
-	else cluster_rc=1; fi; \
 	wait $$tile || tile_rc=$$?; \
 	tail -n 5 build/signoff_chain_tile.log build/signoff_chain_cluster.log; \
 	test $$tile_rc -eq 0 && test $$cluster_rc -eq 0
-	$(MAKE) cluster-backend THREADS=$(CLUSTER_THREADS)
-	-$(MAKE) cluster-signoff SIGNOFF_ARGS=--record
-	-$(MAKE) layout-checks
+	$(MAKE) tile-signoff SIGNOFF_ARGS=--record > build/signoff_chain_tile_signoff.log 2>&1 & \
+	tile=$$!; cluster_rc=0; \
+	$(MAKE) cluster-backend THREADS=$(CLUSTER_THREADS) >> build/signoff_chain_cluster.log 2>&1 || cluster_rc=$$?; \
+	wait $$tile || true; \
+	tail -n 3 build/signoff_chain_tile_signoff.log build/signoff_chain_cluster.log; \
+	test $$cluster_rc -eq 0
+	$(MAKE) cluster-signoff SIGNOFF_ARGS=--record > build/signoff_chain_cluster_signoff.log 2>&1 & \
+	signoff=$$!; \
+	$(MAKE) layout-checks > build/signoff_chain_layout_checks.log 2>&1 || true; \
+	wait $$signoff || true
 	grep -h "^SIGNOFF" build/signoff/emu_tile/*.log build/signoff/emu_cluster/*.log 2>/dev/null || true
 	test "$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/emu_tile/report.json)" = PASS
 	test "$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/emu_cluster/report.json)" = PASS

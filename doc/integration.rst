@@ -31,11 +31,17 @@ r30       cluster  whole sign-off run of r30's layout with the tile of run r31  
 r31       tile     whole sign-off run of the tile rebuilt with r24's flow           SIGNOFF PASS
 r32       cluster  slack, clocks and electrical checks of r32's layout              not signed off
 r32 flat  both     flat timing of r32's cluster with the tile of run r31            FAIL
+r33       tile     whole sign-off run of the tile rebuilt with r24's flow           SIGNOFF PASS
+r34       cluster  whole sign-off run of r34's layout with the tile of run r33      SIGNOFF FAIL (1)
+r34 flat  both     flat timing of r34's cluster with the tile of run r33            FAIL
 ========  =======  ===============================================================  ==============
 
-Runs r30 to r32 come after most of this document's figures. Sections 8.2
-and 9 give their figures; the other sections keep those of the runs they
-name.
+(1) Only on a pending row of ``slack`` that had no miss left under it.
+With the row removed, sign-off's ``slack`` check passes on the same
+layout, and ``clocks`` and ``electrical`` stay open.
+
+Runs r33 and r34 are the latest. Sections 3, 5.2, 7.2, 8.2 and 9 give
+their figures; the other sections keep those of the runs they name.
 
 Figures marked (e) are estimates (section 9.1). Figures that are not met
 today are collected in section 9.2 and those not measured yet in 9.3.
@@ -114,30 +120,31 @@ pins and the column's tree (datasheet section 11). Sign-off drives every input,
 10 fF. Every port budget counts from the mean clock arrival at the
 cluster's port registers (datasheet section 10.1).
 
-The clock at the 722 port registers, lockup latches included, is listed
-below (run r18, sign-off's clocks check). Insertion is the mean arrival
+The clock at the 497 port registers, lockup latches included, is listed
+below (run r34, sign-off's clocks check). Insertion is the mean arrival
 from the ``clk`` pin, and skew is the largest distance of one port
 register from that mean.
 
 ======  ==============  ===========  ==========  ==========
 Corner  Insertion (ps)  Skew (ps)    Limit (ps)  Over limit
 ======  ==============  ===========  ==========  ==========
-SS      729.4           116.4        50          6 of 722
-TT      536.8           68.1         50          2 of 722
-FF      425.1           47.2         50          0
+SS      744.0           61.2         50          6 of 497
+TT      536.6           28.3         50          0
+FF      419.2           22.5         50          0
 ======  ==============  ===========  ==========  ==========
 
-Skew is not met at SS and TT. The worst register is the hop 0 lockup
-latch of chain 1 (``g_chain[1].g_hop[0]``), at 845.8 ps at SS, and its
-clock pin is the one pin over the 60 ps slew limit (77.1 ps at TT). The
-0.5 ns skew limit of ``shift`` is met.
+Skew is not met at SS. The registers over the limit are the hop-0 lockup
+latches, which sign-off times at their falling edge. At the column tree's
+leaves that edge comes about 48 to 59 ps after the rising edge at SS
+(``g_chain[2].g_hop[0]`` at 805.3 ps, the flops on its leaf at 746.6 ps).
+The worst clock slew is 42.5 ps at TT against 60 ps. The 0.5 ns skew
+limit of ``shift`` is met.
 
-In run r18 the two hop-0 latches had a tree of their own, and the column's
-gated and ungated trees each had their own delay to the tiles' insertion.
-From run r25 on, channel 0's registers, these latches among them, are in
-the column's tree, and the two trees share the delay ahead of the
-column's clock gate (run r25: 14 shared BUFx2, and 8 more on the ungated
-tree). The skew of this tree has not been measured in sign-off yet.
+The column's registers are balanced to the tiles' port registers through
+the tile's timing views. In run r34 the tree was balanced to the
+global-routed tile's views, whose insertion is 42 ps over the routed
+tile's at SS, and flat timing puts the tiles' port registers at 634 to
+678 ps at SS and the column's at 720 to 768 ps (section 9.2).
 
 4. Reset
 ========
@@ -189,35 +196,27 @@ every port but ``clk``        shift  10.0 ns     2.0          2.0
 5.2 Slack at the ports
 ----------------------
 
-The worst slack against these budgets, by port group, is listed below in
-ps (run r18, ``func``). The tiles are timed through their views (e).
+The worst slack of each kind in ``func``, ports included, is listed below
+in ps (run r34, sign-off's slack check). The tiles are timed through
+their views (e).
 
-=============  ======  =======  =======  =======
-Ports          Check   SS       TT       FF
-=============  ======  =======  =======  =======
-AHB inputs     setup   +42.3    +179.2   +253.6
-AHB inputs     hold    -23.9    -12.6    -12.1
-AHB outputs    setup   -13.8    +133.3   +216.5
-AHB outputs    hold    +136.2   +93.2    +66.4
-``rst_n``      setup   +132.8   +233.8   +293.6
-``rst_n``      hold    +4.5     -3.4     -7.6
-``link_in``    setup   (1)      +334.5   +389.5
-``link_in``    hold    +71.5    +43.7    +26.1
-``link_out``   setup   +378.0   +437.6   +470.6
-``link_out``   hold    +102.7   +69.0    +49.5
-=============  ======  =======  =======  =======
+===================  ==========  ==========  ==========
+Check                SS          TT          FF
+===================  ==========  ==========  ==========
+setup                0.0 (1)     0.0 (1)     0.0 (1)
+output setup         +287.2      +381.8      +421.9
+hold                 +5.0        +18.6       +7.0
+output hold          +107.2      +67.2       +42.5
+===================  ==========  ==========  ==========
 
-(1) At least +114.6, the worst path into those registers, which starts at
-the column's reset register.
+(1) A lockup latch's time borrowing. Every other setup path has slack
+left.
 
-The hold misses (37 endpoints at SS, 46 at FF) start mostly at the
-AHB-Lite inputs, ``rst_n`` among them at TT and FF, and a few at column
-registers of the network. The output setup misses at SS are on
-``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata[3]``, which run r18's
-slave decoded within the data phase. In the RTL of run r26 each of them
-comes from a flop of its own (section 5.3), and its output timing has not
-been measured on a layout yet. Until the hold misses are closed, the chip
-cannot rely on 0 ps of hold at the AHB-Lite inputs.
+The worst hold at SS is from tile 0's ``net_out_data`` into its station,
+and at TT and FF from ``ahb_haddr`` into the AHB-Lite slave. The chip can
+rely on 0 ps of hold at the AHB-Lite inputs, with 7.0 ps to spare at FF.
+Flat timing across both levels reads the tile-to-station hold lower
+(section 9.2).
 
 5.3 AHB-Lite and link
 ---------------------
@@ -236,9 +235,10 @@ edge, so a link crosses one channel only where two clusters stand west
 edge to west edge, one of them mirrored. The chip's timing of a link runs
 from one cluster's ``link_out`` register to the other's ``link_in``
 register, including the difference between the two clusters' clock
-arrivals (729.4 ps of insertion at SS, run r18). It must close with the
-clusters' extracted views, which are not written yet. No chip-level link
-figure exists.
+arrivals (744.0 ps of insertion at SS, run r34). It must close with the
+clusters' extracted views, which ``make handoff`` writes (abstract,
+Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC). No
+chip-level link figure exists.
 
 6. Lockstep start
 =================
@@ -291,12 +291,12 @@ again for the shift, because its tree needs more than one 1.0 GHz cycle
 to reach every scan flop. The project's capture simulation checks this
 rule and fails on a capture 1 ns after ``scan_en`` falls.
 
-In ``shift`` sign-off reads +2,655.8 ps of setup at SS and the hold
-misses of section 5.2 (run r18). Flat timing in ``shift`` reads -38.6 ps
-of hold at SS and +0.4 ps at FF, and with ``scan_en`` free -38.6 ps at SS
-and -9.7 ps at FF (run r18 flat). The hold misses are not met. The shift
-simulation was last recorded on run r13's routed cluster and the capture
-simulation on its placed cluster, and neither has run on run r18.
+In ``shift`` sign-off reads +2,692.1 ps of setup and +5.0 ps of hold at
+SS (run r34). Flat timing in ``shift`` reads -7.7 ps of hold at SS and
++12.7 ps at FF, and with ``scan_en`` free -32.1 ps at SS and +7.4 ps at
+FF (run r34 flat). The hold misses at SS are not met. The shift
+simulation passes through all 8 chains of run r34's routed cluster with
+every tile, and the capture simulation passes on all 8 chains.
 
 8. Power
 ========
@@ -344,16 +344,16 @@ tile     r24   VDD   0.88 (e)  6.14       1.0        net-state memory, copy 1
 tile     r24   VSS   0.92 (e)  6.44       1.0        net-state memory, copy 0
 cluster  r18   VDD   2.67 (e)  18.7       2.0        tile 3, at (742.4, 288.1) um
 cluster  r18   VSS   2.61 (e)  18.3       2.0        tile 3, at (742.4, 291.2) um
-cluster  r30   VDD   1.46 (e)  10.2       2.0        tile 0, at (145.3, 288.0) um
-cluster  r30   VSS   1.39 (e)  9.7        2.0        tile 0, at (145.3, 291.1) um
+cluster  r34   VDD   1.46 (e)  10.2       2.0        tile 0, at (145.3, 288.0) um
+cluster  r34   VSS   1.39 (e)  9.7        2.0        tile 0, at (145.3, 291.1) um
 =======  ====  ====  ========  =========  =========  ==================================
 
 The cluster's drop was not met on either rail in run r18. With the grid
-of section 8.1 on the common track grid (run r30) it is met, and the sums
+of section 8.1 on the common track grid (runs r30 and r34) it is met, and the sums
 of the two levels' worst figures are 2.34% (VDD) and 2.31% (VSS), within
-the chip's 3%. The cluster draws 403.7 mW (e) in sign-off's power
-check and each tile 49.8 mW (e) at TT with the workload (runs r30 and
-r31; r18 and r24: 410.7 and 50.6 mW).
+the chip's 3%. The cluster draws 403.6 mW (e) in sign-off's power
+check and each tile 49.8 mW (e) at TT with the workload (runs r34 and
+r33; r18 and r24: 410.7 and 50.6 mW).
 
 9. Estimates and open figures
 =============================
@@ -364,43 +364,43 @@ r31; r18 and r24: 410.7 and 50.6 mW).
 The memories have typical-only timing views and no power figure of their
 own, and the cluster sees each tile only through its abstract and timing
 views. Four kinds of figure rest on these and are estimates. Power and IR
-drop of both levels (runs r24 and r18) count the memories at 1.6 and
+drop of both levels (runs r33 and r34) count the memories at 1.6 and
 0.9 mW a macro, not from the models, and the cluster's ir check takes
 each tile as one instance of 50.6 mW drawn at one node (section 8.1).
 The tile's slack on paths through the memories (run r24) uses their
 typical-only views with a 10% derate.
-The cluster's slack, port slack included (run r18), sees the tiles
+The cluster's slack, port slack included (run r34), sees the tiles
 through their timing views, and flat timing is the check on it. The
-cluster's LVS and routing checks (run r18) trace the tiles to their pins
+cluster's LVS and routing checks (run r34) trace the tiles to their pins
 only. No port path of either level touches a memory.
 
 9.2 Not met today
 -----------------
 
 The figures below are not met in the cluster's last routed layout, run
-r32 (flat: run r32 flat), with run r18's figures for comparison.
+r34 (flat: run r34 flat), with run r32's figures for comparison.
 
-===========  ==============================================================  ===============================  ======
-Check        Figure (run r32)                                                Run r18                          Limit
-===========  ==============================================================  ===============================  ======
-clocks       port register skew 58.9 ps (SS), hop-0 lockup latches           116.4 ps (SS)                    50 ps
-slack        setup -20.7 ps (SS), packetizer phase_q to the step counter     -31.1 ps (SS), tile 3's selects  0
-electrical   97 pins over the slew limit (SS), worst 525.2 ps                519 pins, worst 917.4 ps         320 ps
-flat         setup -20.7 ps (SS), the same column path                       -57.8 ps setup, -56.7 ps hold    0
-===========  ==============================================================  ===============================  ======
+============  ===============================================================  ===============================  ======
+Check         Figure (run r34)                                                 Run r32                          Limit
+============  ===============================================================  ===============================  ======
+clocks        port register skew 61.2 ps (SS), hop-0 lockup latches            58.9 ps (SS)                     50 ps
+electrical    17 pins over the slew limit (SS), worst 433.4 ps                 97 pins, worst 525.2 ps          320 ps
+flat hold     -32.1 ps (SS), tiles 0 and 4 into their stations                 +1.1 ps (SS)                     0
+flat skew     69.8 ps (SS), tiles' port registers against the column's         not measured                     50 ps
+============  ===============================================================  ===============================  ======
 
-Hold (met at SS, TT and FF; +0.5 ps at FF), output setup and hold, clock
-slew (41.8 ps at TT) and flat hold in every mode are met in run r32. The
-ir, routing and lvs rows of run r18 are met in the whole sign-off runs of
-runs r30 and r32, as are drc (on 656 of the die's 3,276 windows) and the
-levels check.
+Setup (met at SS, TT and FF in sign-off and in flat timing), hold in
+sign-off, clock slew, ir, routing, lvs, drc (on the windows that sign-off
+draws) and the levels check are met in run r34. The flat hold and skew
+misses follow from r34's column tree, balanced to the global-routed
+tile's views, which r32, balanced to the routed views, did not have.
 
 9.3 Not measured yet
 --------------------
 
 No figure exists yet for the following.
 
-* The cluster's abstract and timing views for the chip, and with them any
-  chip-level timing of the link or the AHB-Lite bus.
+* Any chip-level timing of the link or the AHB-Lite bus. The cluster's
+  abstract and timing views are written by ``make handoff`` (run r34),
+  and no chip timing has read them.
 * IR drop with any feed other than every M9 strap along its length.
-* Scan shift and capture simulations through run r32's cluster.

@@ -15,7 +15,8 @@ the south row (datasheet section 9.3). It is driven only by the column,
 and every functional port is registered inside the tile. One set of port
 budgets holds in all eight positions. The tile is signed off in run r24
 (SIGNOFF PASS, 28 checks), with +17.6 ps of setup at SS and +7.4 ps of
-hold at FF. References to the datasheet are to Eight-Tile LUT Emulation
+hold at FF, and rebuilt from the same flow with the same figures in runs
+r31 and r33. References to the datasheet are to Eight-Tile LUT Emulation
 Cluster, and the buses and stations are described in Eight-Tile LUT
 Emulation Cluster Bus Plan. Figures marked (e) are estimates (section 7).
 
@@ -194,39 +195,22 @@ tile 4, the buses of the three tiles beyond it take 631 of them, about 70%
 Flat timing reads both levels' final netlists and parasitics, with 5%
 OCV. For each position it gives the worst slack through the tile's pins,
 which counts together what the tile leaves of its part, what the cluster
-leaves of its 0.62 ns and what the real derate leaves of its reserve. The
-figures below come from run r18 flat (cluster of run r18, tile of run r17
-in all eight positions) and will be replaced by those of the final
-cluster run with the tile of run r24.
+leaves of its 0.62 ns and what the real derate leaves of its reserve.
+Setup on the scan bus is left out, because its paths end on lockup
+latches, which borrow time.
 
-The worst slack over the six functional buses (data out, selects out,
-data in, control, configuration, reset) is listed below in ps, with the
-hold of the scan bus apart. Every column is ``func``, setup at SS.
+.. include:: tile_margins_table.rst
 
-====  =====  ========  =============  ========  ========  ===========  ===========
-Tile  Row    Setup     Setup bus      Hold SS   Hold FF   Scan hold    Scan hold
-                                                          SS           FF
-====  =====  ========  =============  ========  ========  ===========  ===========
-0     north  +471.3    data in        -0.1      +14.0     +462.5       +279.1
-1     north  +256.2    configuration  +110.5    +94.7     +27.2        +39.0
-2     north  +86.3     data in        +147.8    +156.7    -25.4        -4.5
-3     north  -11.2     selects out    +219.7    +207.5    +282.2       +297.5
-4     south  +340.2    configuration  +3.6      +19.2     +2.6         +14.2
-5     south  +149.4    configuration  +78.1     +91.4     -26.0        -9.7
-6     south  +22.1     control        +135.2    +139.2    -33.0        -4.0
-7     south  -19.8     configuration  +212.8    +202.9    +282.4       +263.5
-====  =====  ========  =============  ========  ========  ===========  ===========
-
-The following are not met in run r18 flat: setup on tile 3's selects out
-(-11.2 ps) and tile 7's configuration (-19.8 ps), hold at SS on tile 0's
-selects out (-0.1 ps), and hold on the scan buses of tiles 2, 5 and 6
-(-25.4 to -33.0 ps at SS, -4.0 to -9.7 ps at FF). Setup on the scan bus
-is left out, because its paths end on lockup latches, which borrow time.
-Run r18's clock
-tree was balanced to the global-routed tile's views, whose insertion is
-42 ps later at SS than the routed tile's (Bus Plan, section 6). With the
-tile of run r24 through its timing views, the cluster's sign-off (run
-r18) reads -31.1 ps (e) on tile 3's selects, its worst setup at SS.
+Setup holds in every position. Hold at SS is not met in run r34 on the
+functional buses of the positions next to the column (tiles 0 and 4), and
+on the scan buses of tiles 2 and 5 (``scan_out`` into the next lockup
+latch, also timed in ``func``). The column's tree of run r34 was balanced to the global-routed tile's views,
+whose insertion is 42 ps over the routed tile's at SS, so its stations
+are clocked late against the tiles' port registers (634 to 678 ps at SS,
+against 720 to 768 ps for the column's registers). Run r32, balanced to
+the routed tile's views, met hold at SS by +1.1 ps across the same
+crossings. The set of section 2 keeps no hold reserve for the derate
+between the levels, so the column's balance carries that margin alone.
 
 7. Estimates and open figures
 =============================
@@ -241,8 +225,8 @@ estimates.
 * The tile's power (50.6 mW at TT with the workload) and IR drop (run
   r24), which count the memories at 1.6 and 0.9 mW a macro, not from the
   models.
-* The cluster's slack on the tile's buses (run r18), which sees the tile
+* The cluster's slack on the tile's buses (run r34), which sees the tile
   only through its timing views.
 
-No figure exists yet for the margins by position with the tile of run
-r24, or for any position at TT, since flat timing runs SS and FF only.
+No figure exists for any position at TT, since flat timing runs SS and FF
+only.

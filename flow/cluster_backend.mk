@@ -23,15 +23,18 @@ TILE_BUILD_FF    ?= $(TILE)/views/emu_tile_ff.lib
 TILE_VIEW_STAMPS  = $(call stamp,$(TILE_BUILD_SS) $(TILE_BUILD_FF))
 CLUSTER_VIEWS     = TILE_LIB_SS=$(TILE_BUILD_SS) TILE_LIB_FF=$(TILE_BUILD_FF) TILE_LEF=$(TILE_BUILD_LEF)
 
-# CLUSTER_EARLY = 1, the default, builds the tree and routes the cluster on
-# the global-routed tile's views (views_grt), so that the cluster is routed
-# while the tile is; the DEF round trip after routing (7_2_views), the ECO
-# and the finish then read the routed tile's views, as sign-off does. Every
+# CLUSTER_EARLY = 1 builds the tree and routes the cluster on the global-
+# routed tile's views (views_grt), so that the cluster is routed while the
+# tile is; the DEF round trip after routing (7_2_views), the ECO and the
+# finish then read the routed tile's views, as sign-off does. Every
 # abstract blocks the same metal (tile_abstract.tcl), so only the timing
-# views differ. CLUSTER_EARLY = 0 waits for the routed tile's views from the
-# tree on (run r32); every cluster target of one build must be made with
-# the same setting, or make rebuilds the tree.
-CLUSTER_EARLY ?= 1
+# views differ. The global-routed views' insertion is 42 ps over the
+# routed tile's at SS, so a tree balanced to them clocks the column late:
+# run r34 missed flat hold by 32.1 ps at SS from the tiles into the
+# column, where run r32, on the routed views, met it. The default is 0.
+# Every cluster target of one build must be made with the same setting, or
+# make rebuilds the tree.
+CLUSTER_EARLY ?= 0
 ifeq ($(CLUSTER_EARLY),1)
 TILE_BUILD_LEF   := $(TILE)/views_grt/emu_tile.lef
 TILE_BUILD_SS    := $(TILE)/views_grt/emu_tile_ss.lib

@@ -46,6 +46,8 @@ r29   emu_cluster   rebuilt, routed (22)       -198.9 (23)  -1,999.5   +20.0    
 r30   emu_cluster   slew fixes, sign-off (24)  -22.4        -36.9      -8.0      0         clean  -
 r31   emu_tile      rebuilt, sign-off (25)     +17.6        0          +7.4      0         clean  53.2
 r32   emu_cluster   on routed views (26)       -20.7        -117.6     +0.5      0         0      -
+r33   emu_tile      rebuilt, sign-off (27)     +17.6        0          +7.4      0         clean  53.2
+r34   emu_cluster   side by side (28)          0.0 (29)     0          +5.0      0         clean  -
 ====  ============  =========================  ===========  =========  ========  ========  =====  ==========
 
 (1) without the scan hops into the tiles, which read -176.4 ps in the flow
@@ -160,6 +162,19 @@ routed views; figures from sign-off's ``--only slack,clocks,electrical``
 (setup at SS, hold at FF; +16.3 ps at SS). DRC column: router markers
 (``r32_cluster_signoff_excerpt.txt``).
 
+(27) the tile rebuilt with r28's flow beside the cluster's flow, and
+signed off in a whole ``--record`` run (``r33_tile_signoff_excerpt.txt``).
+
+(28) the cluster placed beside the tile's flow on 7 threads, with its tree
+and route on the global-routed tile's views, bus repeaters at their M6
+track's row, the lockup latches moved between leaves and setup swaps in
+the ECO; whole ``--record`` sign-off run, FAIL only on a stale pending row
+of ``slack`` (``r34_cluster_signoff_excerpt.txt``). Hold is the worst
+corner's.
+
+(29) met at every corner; the 0.0 ps is a latch's time borrowing. Flat
+timing of r34 with r33's tile misses hold by 32.1 ps at SS.
+
 Records:
 
 * ``r01_tile_outline.rst``: the first placed tile is 10% over its
@@ -223,3 +238,6 @@ Records:
 * ``r30_r31_slew_clock_eco.rst``: the cluster's slew, clock-sink and ECO
   changes (r30) with its whole sign-off run, the tile rebuilt and signed
   off (r31), and the cluster balanced to the routed tile's views (r32).
+* ``r33_r34_side_by_side.rst``: both levels rebuilt side by side, the
+  column's setup closed and the slew misses down to 17, with the flat hold
+  miss that the early clock tree leaves (runs r33, r34).

@@ -3,11 +3,13 @@
 # tile_margins.py : margins by tile position from flat timing, generated table
 # ============================================================================
 # usage: tile_margins.py [-b] TIMING_DIR RUN_NAME OUT
-# Reads TIMING_DIR/{func,shift}_{SS,FF}/bus_slack.txt, written by
+# Reads TIMING_DIR/{func,shift_free}_{SS,FF}/bus_slack.txt, written by
 # scripts/timing/flat_timing.sh, and writes OUT, an rst table of the worst
 # slack through each tile position's pins: setup at SS over the six
 # functional buses (with the bus that sets it), hold at SS and FF over the
-# same buses, and the scan bus's hold at SS and FF in shift. RUN_NAME names
+# same buses, and the scan bus's hold at SS and FF in shift with scan_en
+# free (in shift, with scan_en held, no path is found through the scan
+# pins as a group). RUN_NAME names
 # the run in the table's text. Fails on a missing file, a row it cannot
 # read, or a position or bus missing. -b drops tile 5's rows from func SS,
 # which must fail.
@@ -65,8 +67,8 @@ def main():
     timing, run, out = args
     func_ss = read(f"{timing}/func_SS/bus_slack.txt", "u_tile_5" if bad else None)
     func_ff = read(f"{timing}/func_FF/bus_slack.txt")
-    shift_ss = read(f"{timing}/shift_SS/bus_slack.txt")
-    shift_ff = read(f"{timing}/shift_FF/bus_slack.txt")
+    shift_ss = read(f"{timing}/shift_free_SS/bus_slack.txt")
+    shift_ff = read(f"{timing}/shift_free_FF/bus_slack.txt")
     rows = []
     for tile in range(8):
         setups = [(func_ss[(tile, bus)][0], bus) for bus in FUNCTIONAL if func_ss[(tile, bus)][0] is not None]
@@ -88,7 +90,8 @@ def main():
         "",
         f"The worst slack through each position's pins in flat timing of run {run} is",
         "listed below in ps: setup at SS and hold at SS and FF over the six functional",
-        "buses in ``func``, and hold of the scan bus in ``shift`` at SS and FF.",
+        "buses in ``func``, and hold of the scan bus in ``shift`` with ``scan_en`` free",
+        "at SS and FF.",
         "",
         rule,
         "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(),

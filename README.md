@@ -10,7 +10,7 @@ inter-cluster link), an AHB-Lite slave for configuration load and run
 control, the step counter and a timebase for lockstep with neighbouring
 clusters. Every network pair has the same latency of four registers.
 
-![routed cluster, run r32](runs/emu_cluster_routed.png)
+![routed cluster, run r34](runs/emu_cluster_routed.png)
 
 The datasheet is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the tile buses' stations, layers, repeaters and slack
@@ -18,19 +18,18 @@ are in `doc/bus_plan.rst`, the notes for the chip team that places the
 cluster are `doc/integration.rst`, the tile's port budgets for another tile
 owner are `doc/tile_budgets.rst`, and the review of the architecture with
 the test or run for each finding is `doc/design_review.rst`. The routed
-cluster above is run r32's GDS, every layer, with the column on the west.
+cluster above is run r34's GDS, every layer, with the column on the west.
 
 ## Targets and measured results
 
-The tile's figures come from run r27 (run r24's routed tile, signed off
-again with the bench vectors of the registered AHB-Lite slave; layout from
-the flow of commit `24ebc8d`), which run r31 gave again in a whole
-sign-off run on a tile rebuilt from this repository's flow. The cluster's
-figures come from run r30 (flow of commit `dc852e8`, tree and route on the
-global-routed tile's views), judged by a whole sign-off run with the tile
-of r31, and for slack, clocks and electrical from run r32 (the same flow,
-with the tree and route on r31's routed views, as `make cluster-backend`
-runs it), judged by sign-off's `--only` run of those three checks (see
+The tile's figures come from run r33, the tile rebuilt from this
+repository's flow (the flow of commit `24ebc8d`, unchanged since run
+r24) and signed off in a whole `--record` run, which gives the figures of
+runs r27 and r31 again. The cluster's figures come from run r34 (flow of
+commit `50a880a`: tree and route on the global-routed tile's views, ECO
+and finish on the routed tile's views), judged by a whole `--record`
+sign-off run with the tile of r33, and by flat timing across both levels
+on the final netlists and SPEF of r34 and r33 (see
 `runs/`). Timing is at SS (0.63 V,
 100 C) for setup and FF for hold, with 5% OCV and 30 ps setup and 8 ps
 hold uncertainty. Memory timing and power rest on the typical-only memory
@@ -44,55 +43,60 @@ views and are estimates.
 | network latency, all 80 pairs | one figure, at most 6 | 4 cycles on all 80 | `scripts/verify/latency.sh` (RTL) |
 | no unknown control output after reset, cluster stopped | none | none | `scripts/verify/reset_x.sh` (RTL, Icarus) |
 | tile utilization | 52% | 53.2% routed | `scripts/targets/targets.sh` (run r17); tile sign-off `placement`, run r24 |
-| tile setup slack, routed, SS | met | +17.6 ps | tile sign-off `slack`, run r27 |
-| tile hold slack, routed, FF | met | +7.4 ps (+13.0 ps at SS) | tile sign-off `slack`, run r27 |
-| tile slew, routed | at most 320 ps | none over (r17's one pin, 329.6 ps, reads 286.9 ps in the flow after the ECO) | tile sign-off `electrical`, run r27 |
-| tile port registers, skew to the mean | 30 ps | 23.2 ps SS, 14.4 ps FF (sign-off, run r27); 23.4 ps SS, 14.6 ps FF (`scripts/targets/targets.sh`, run r17) | tile sign-off `clocks`, run r27 |
-| tile static IR drop | 1.0% | 0.92% (worst rail) | tile sign-off `ir` (workload activity), run r27 |
-| tile power, workload at TT | - | 49.8 mW | tile sign-off `power`, run r27 |
-| tile DRC and LVS | clean | clean (DRC on the windows sign-off draws) | tile sign-off `drc`, `lvs`, run r27 |
-| SLVT share | at most 25% of cells | 0.3% tile (routed, run r31), 4.8% of the column's 24,378 cells (routed, run r32, after the ECO's slew swaps) | `scripts/targets/targets.sh` |
-| cluster detailed route | no marker | 0 markers from the router (r30: 50 min on 6 threads; r32: 52 min), 0 in sign-off's router check (r18: 29 at the tiles' edges) | runs r30, r32; cluster sign-off `routing`, run r30 |
-| far tiles' bus nets off the M6 band, global route | none | 0 of 7,041 (run r30), 74 over tile column 0 in run r18 | `flow/scripts/band_report.tcl` |
-| cluster setup slack, routed, SS | met | **-20.7 ps** on 10 endpoints inside the column, met at TT and FF (r30: -22.4 ps on 2 AHB-Lite endpoints) | cluster sign-off `slack` (`--only`), run r32 |
-| cluster hold slack, routed, SS / FF | met | +16.3 ps / +0.5 ps, +10.3 ps at TT (r30: -8.0 ps at SS; r29: -3.6 ps at FF) | cluster sign-off `slack` (`--only`), run r32 |
-| cluster slew | at most 320 ps | **525.2 ps** worst, **97** pins over at SS (r30: 596.5 ps, 96 pins; r29: 535 ps, 506 pins) | cluster sign-off `electrical` (`--only`), run r32 |
-| cluster port registers, skew to the mean | 50 ps | **58.9 ps** at SS on a hop-0 lockup latch, 29.2 ps TT, 15.8 ps FF (r30: 56.9 ps; r29: 48.2 ps); clock slew 41.8 ps at TT passes (r29: 93.8 ps) | cluster sign-off `clocks` (`--only`), run r32 |
-| cluster static IR drop | 2.0% | 1.46% VDD, 1.39% VSS (r18: 2.67%) | cluster sign-off `ir`, run r30 |
-| cluster power, workload at TT | - | 403.7 mW (the eight tiles and the column) | cluster sign-off `power`, run r30 |
-| cluster LVS | clean | clean (r18: 1 short to a tile's edge metal) | cluster sign-off `lvs`, run r30 |
-| cluster DRC | clean | clean on 656 of the die's 3,276 windows | cluster sign-off `drc`, run r30 |
-| flat timing, both levels, func | met at SS and FF | **setup -20.7 ps SS** (inside the column), hold +1.1 ps SS, +2.3 ps FF; setup met at FF | `scripts/timing/flat_timing.sh`, run r32 with the tile of r31 (r18: -57.8, -56.7, -9.7) |
-| flat timing, shift | met at SS and FF | hold +16.2 ps SS, +9.2 ps FF; scan_en free +7.7 ps SS, +7.4 ps FF; setup met | `scripts/timing/flat_timing.sh`, run r32 with the tile of r31 (r18: -38.6 ps SS) |
-| scan chains flushed | every chain | 4 chains on the routed tile (run r31); 8 chains through the routed cluster with every tile and the column (run r32 with r31's tile) | `scripts/scan/scan_shift.sh` |
+| tile setup slack, routed, SS | met | +17.6 ps | tile sign-off `slack`, run r33 (r27, r31 the same) |
+| tile hold slack, routed, FF | met | +7.4 ps (+13.0 ps at SS) | tile sign-off `slack`, run r33 (r27, r31 the same) |
+| tile slew, routed | at most 320 ps | none over (r17's one pin, 329.6 ps, reads 286.9 ps in the flow after the ECO) | tile sign-off `electrical`, runs r27 and r33 |
+| tile port registers, skew to the mean | 30 ps | 23.2 ps SS, 14.4 ps FF (sign-off and `scripts/targets/targets.sh`, run r33) | tile sign-off `clocks`, run r33 |
+| tile static IR drop | 1.0% | 0.92% (worst rail) | tile sign-off `ir` (workload activity), run r33 |
+| tile power, workload at TT | - | 49.8 mW | tile sign-off `power`, run r33 |
+| tile DRC and LVS | clean | clean (DRC on the windows sign-off draws) | tile sign-off `drc`, `lvs`, run r33 |
+| SLVT share | at most 25% of cells | 0.3% tile (routed, run r31), 3.8% of the cluster's 24,929 cell instances, tiles excluded (run r34, after the ECO's slew and setup swaps) | `scripts/targets/targets.sh` (tile); count of `build/emu_cluster/final.v` (cluster) |
+| cluster detailed route | no marker | 0 markers from the router (r34: 48 min on 7 threads beside the tile's route), 0 in sign-off's router check (r18: 29 at the tiles' edges) | runs r34; cluster sign-off `routing`, run r34 |
+| far tiles' bus nets off the M6 band, global route | none | 0 of 7,147 (run r34), 74 over tile column 0 in run r18 | `flow/scripts/band_report.tcl` |
+| cluster setup slack, routed, SS | met | met at SS, TT and FF (0.0 ps on a latch's time borrowing; r32: -20.7 ps inside the column) | cluster sign-off `slack`, run r34 |
+| cluster hold slack, routed | met | +5.0 ps at the worst corner (r32: +0.5 ps at FF) | cluster sign-off `slack`, run r34 |
+| cluster slew | at most 320 ps | **433.4 ps** worst, **17** pins over at SS, 7 at TT and FF (r32: 525.2 ps, 97 pins; r29: 506 pins) | cluster sign-off `electrical`, run r34 |
+| cluster port registers, skew to the mean | 50 ps | **61.2 ps** at SS on a hop-0 lockup latch's falling edge, 6 of 497 over; 28.3 ps TT, 22.5 ps FF (r32: 58.9 ps); clock slew 42.5 ps at TT passes | cluster sign-off `clocks`, run r34 |
+| port registers of both levels, skew to the mean | 50 ps (5% of the period) | **69.8 ps** at SS (tiles' port registers 634 to 678 ps, the column's 720 to 768 ps), 37.6 ps FF | `scripts/timing/flat_timing.sh`, run r34 with the tile of r33 |
+| cluster static IR drop | 2.0% | 1.46% VDD, 1.39% VSS (r18: 2.67%) | cluster sign-off `ir`, run r34 |
+| cluster power, workload at TT | - | 403.6 mW (the eight tiles and the column) | cluster sign-off `power`, run r34 |
+| cluster LVS | clean | clean (r18: 1 short to a tile's edge metal) | cluster sign-off `lvs`, run r34 |
+| cluster DRC | clean | clean on the windows that sign-off draws | cluster sign-off `drc`, run r34 |
+| flat timing, both levels, func | met at SS and FF | setup met at SS and FF; **hold -32.1 ps SS** (tiles 0 and 4 into their stations), +7.4 ps FF (r32: setup -20.7 ps, hold +1.1 ps SS) | `scripts/timing/flat_timing.sh`, run r34 with the tile of r33 |
+| flat timing, shift | met at SS and FF | setup met; **hold -7.7 ps SS**, +12.7 ps FF; scan_en free **-32.1 ps SS**, +7.4 ps FF | `scripts/timing/flat_timing.sh`, run r34 with the tile of r33 |
+| scan chains flushed | every chain | 4 chains on the routed tile (run r33); 8 chains through the routed cluster with every tile and the column, and capture through all 8 (run r34 with r33's tile) | `scripts/scan/scan_shift.sh`, `scripts/scan/scan_capture.sh` |
 | bench coverage, lines and branches | 90% | 100% / 100% | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `signoff --only mutants` (tile run r27's bench) |
 
 ## Status
 
 The tile is **signed off** (`SIGNOFF PASS`, whole run with `--record`:
-run r27 on run r24's layout, and again run r31, rebuilt from this
-repository's flow on a new machine); the cluster, and so the design, is
-**not**. Run r30 is the cluster's first whole sign-off run since r18
-(`SIGNOFF OPEN`: 26 checks pass, drc, lvs, routing, ir and levels among
-them, and every miss is on the pending list;
-`runs/r30_cluster_whole_signoff_excerpt.txt`). It has the fixes that
-follow r29's sign-off checks (`runs/r30_r31_slew_clock_eco.rst`): a slew
-margin at repair, a repeater chain for each row's `scan_en`, far clock
-sinks moved to their nearest leaf, and an in-place threshold-swap ECO on
-the routed cluster. Slew misses fell from 506 pins to 96, and clock slew
-passes. r30 was built on the global-routed tile's views
-(`CLUSTER_EARLY=1`), whose clock insertion is 42 ps over the routed
-tile's at SS. Run r32, the same flow on the routed tile's views, meets
-hold at every corner and the AHB-Lite setup; its `--only` run of slack,
-clocks and electrical (`runs/r32_cluster_signoff_excerpt.txt`) leaves
-three misses open: setup -20.7 ps at SS inside the column (the
-packetizers' `phase_q` to the step counter), port skew 58.9 ps at SS on
-the hop-0 lockup latches, and 97 slew pins (worst 525 ps) at the channel
-repeaters whose M6 routes leave the straight track over tile column 0.
-A whole `--record` run on r32 gives the same verdict as r30's
-(`SIGNOFF OPEN`, 26 checks pass, the same three open;
-`runs/r32_cluster_whole_signoff_excerpt.txt`).
+run r27 on run r24's layout, and again runs r31 and r33, each rebuilt
+from this repository's flow on a new machine); the cluster, and so the
+design, is **not**. Run r34 (`runs/r33_r34_side_by_side.rst`), built
+beside the tile of r33, meets setup and hold at every corner in the
+cluster's sign-off, and its whole `--record` run passes 26 checks (drc,
+lvs, routing, ir and levels among them). Its verdict is `SIGNOFF FAIL`
+only because the pending row of `slack` no longer had a miss under it;
+the row was removed, and `--only slack` on the same layout passes
+(`runs/r34_cluster_signoff_excerpt.txt`). Two sign-off checks stay open,
+both on the pending list:
+
+* electrical: 17 slew pins at SS (r32: 97), worst 433.4 ps, 11 of them
+  bus repeater inputs on nets that the detailed router jogs between M6
+  tracks, 5 scan-hop wire buffers and one `scan_en` repeater;
+* clocks: port register skew 61.2 ps at SS against 50 on the hop-0
+  lockup latches, whose falling edge, which sign-off judges, reaches the
+  end of the column's tree 58.7 ps after the rising edge.
+
+Flat timing across both levels also misses hold at SS (-32.1 ps from
+tiles 0 and 4 into their stations), and the new cross-level skew check
+reads 69.8 ps at SS: r34's column tree was balanced to the global-routed
+tile's views, whose insertion is 42 ps over the routed tile's. Run r32,
+balanced to the routed views, met flat hold. `make signoff` now builds the
+cluster's tree on the routed views (`CLUSTER_EARLY=0`, the default) and
+places the cluster beside the tile's flow; that chain has not been run.
+`make signoff CLUSTER_EARLY=1` builds r34's chain.
 
 The changes since r18, each at its cause:
 
@@ -134,28 +138,41 @@ The changes since r18, each at its cause:
 Open weaknesses, also listed in `signoff/pending`, the design review
 (section 3) and the runs:
 
-* The cluster's slew misses are bus repeater inputs at the end of a tile
-  crossing. The detailed router leaves the band's straight tracks on some
-  of them: r30's worst net steps between two M6 tracks by 76 M7 jogs over
-  tile column 0. Route guides or pre-routed trunks in track order were not
-  tried.
+* The cluster's slew misses (17 in r34) are mostly bus repeater inputs at
+  the end of a tile crossing. The repeaters now stand at their track's
+  row and the global route guides stay on one row, but the detailed router
+  still jogs a few nets between M6 tracks: r34's worst has 114 um of M7
+  beside 188 um of M6. Pre-routed trunks in track order were not tried.
+* The hop-0 lockup latches are judged at their falling edge, about 60 ps
+  after the rising edge at the column's leaves at SS. Moving them between
+  leaves (r34) did not help; they need an earlier tap of their own.
+* The cross-level skew check and the flat hold check fail on r34 because
+  its column tree was balanced to the global-routed tile's views. The
+  balance target is the view's insertion midpoint, which for the routed
+  tile (337.9 ps at SS) still lies above the tile's port registers in flat
+  timing (about 320 ps from the tile's `clk` pin).
 * The cluster's global route gates detailed routing at -60 ps of setup
   without the scan hops (it was -50): r30, on the global-routed tile's
   views, read -50.7 ps on the AHB-Lite inputs, whose hold buffers come
   from the flow's 35 ps longer AHB hold budget. r32, on the routed views,
-  read -11.4 ps.
+  read -11.4 ps, r34 -31.9 ps.
 * The cluster's ECO (`cluster_eco.tcl`) only swaps cells between LVT and
   SLVT in place; it leaves the clock network alone and adds no cell, so
   it cannot mend a wire-limited slew or a hold miss that needs delay. In
-  r30 and r32 it swapped about 1,000 drivers for slew and one register
-  for hold.
-* The cluster's chain in one session: with no other route beside it, the
-  tile's detailed route took 72 min (r31) and the cluster's 50 min (r30);
-  side by side (r28, r29) they took 164 and 143 min. The cluster's whole
-  sign-off run takes about an hour, 54 min of it drc. Each flow stage
-  writes its wall time to `build/stage_times.txt`. `make signoff` was not
-  run from a clean checkout in one piece: r30 and r32 were run stage by
-  stage (r32 from r30's placement in a folder of its own).
+  r34 it swapped 641 drivers for slew and 113 cells for setup. Its timing
+  view uses the flow's SDC, in which the scan hops into the tiles are
+  timed at 1 GHz, so its setup figure (-135.8 ps) is that of those hops.
+* The chain in one session: runs r33 and r34 followed the steps of the
+  side-by-side `make signoff` of commit `67c4792` on an empty build
+  folder, started by hand step by step (tile backend, then the cluster's
+  placement and, once the tile's global-routed views were written, its
+  route; then each level's sign-off, the layout checks and the hand-off).
+  The tile's detailed route took 83 min and the cluster's 48 min side by
+  side; both final GDS were written 2 h 35 min after the start, and the
+  cluster's whole sign-off took 72 min more. The changed chain
+  (`CLUSTER_EARLY=0`) has not been run, so its wall time is an estimate
+  (about 5 h). Each flow stage writes its wall time to
+  `build/stage_times.txt`.
 * Runs r25 and r26 were started by hand from parts of the chain: r25's
   global route stage stopped at its band gate on a false flag (since
   corrected), and its tail was run by hand on the database the gate had
@@ -234,9 +251,9 @@ Only the ASAP7 kit is used.
 | `make cluster` | cluster synthesis through placement |
 | `make tile-backend` | tile clock tree, routing, GDS and views |
 | `make tile-signoff` | the tile's whole `signoff run` |
-| `make cluster-backend` | cluster clock tree and routing on the global-routed tile's views, so that the cluster can be routed while the tile is, with the global route's band gate; the routed cluster is then read back with the routed tile's views (`7_2_views`) for its ECO, finish and GDS |
-| `make cluster-backend CLUSTER_EARLY=0` | the same with the clock tree and routing on the routed tile's views |
-| `make signoff` | both levels to GDS side by side (tile on 8 threads, cluster on 7), both whole sign-off runs with `--record`, and `scripts/layout_checks.sh` |
+| `make cluster-backend` | cluster clock tree on the routed tile's views, global route with the band gate, routing on the routed tile's abstract, ECO, finish and GDS |
+| `make cluster-backend CLUSTER_EARLY=1` | the same with the clock tree and routing on the global-routed tile's views, so that the cluster is routed while the tile is (run r34); the routed cluster is read back with the routed tile's views (`7_2_views`) for its ECO, finish and GDS |
+| `make signoff` | both levels to GDS (the cluster placed on 7 threads beside the tile's flow on 8), both whole sign-off runs with `--record`, and `scripts/layout_checks.sh` beside the cluster's sign-off |
 | `scripts/layout_checks.sh` | the project's own checks on the routed levels, each with its bad input: scan shift and capture, scan proofs, targets, flat timing with the cross-level port-register skew, bus plan, margins by tile position, latency and reset on the RTL and on the routed netlists |
 | `make handoff` | each level's GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes, read back and listed in `build/handoff/MANIFEST.txt` (`make handoff-check-bad` shows the read-back failing on a bad Liberty) |
 | `scripts/timing/flat_timing.sh` | flat timing across both levels at SS and FF, per bus and tile |
