@@ -122,17 +122,17 @@ takes that halving out for global routing only.
 The bands of the tiles between the column and a far tile form its bus
 band. The buses of tiles 1 to 3 cross tile 0 in its band on M6, and those
 of tiles 5 to 7 cross tile 4. The bus nets over each tile column at global
-route are listed below (band report, run r25).
+route are listed below (band report, run r34).
 
 ===========  ===================  ==============  ===================
 Tile column  Bus nets, both rows  Bus nets a row  Share of 899 tracks
 ===========  ===================  ==============  ===================
-0            1,262                631             70%
-1            842                  421             47%
-2            428                  214             24%
+0            1,266                633             70%
+1            846                  423             47%
+2            434                  217             24%
 ===========  ===================  ==============  ===================
 
-No bus net left the band in run r25. The global-route stage stops if any bus
+No bus net left the band in runs r25 to r34. The global-route stage stops if any bus
 net leaves it, because the nets moved off the band in run r18 carried its
 worst slews. Each far bus drops from M6 to its tile's M4 pins in the channel
 just west of the tile. Channel 0, between the column and tile column 0, is
@@ -237,20 +237,21 @@ conditions below.
 ``flat_timing.sh -b`` runs ``func`` at SS with tile 3 left without its
 SPEF. Both must fail.
 
-The table in section 7 comes from the routed cluster of run r32, with the
-tile of run r31 in all eight positions, and from the flat timing run on them
-(``runs/r32_flat_timing_summary.txt``). No bus misses setup at SS or hold at
-FF there. Hold at SS, which the table does not give, is also met on every
-bus. Its worst across the levels is +7.7 ps (tile 4 into the column) in
-``func``, and shift is met at both corners with ``scan_en`` held and free.
-The one flat timing miss of run r32 lies inside the column (setup -20.7 ps
-at SS, a packetizer's ``phase_q`` to the step counter), on no tile bus.
-Run r18's table, on the global-routed tile's views, had tile 3's selects at
--11.2 ps and tile 7's configuration at -19.8 ps of setup at SS, and the scan
-buses of tiles 2, 5 and 6 at -25.4 to -33.0 ps of hold at SS. Run r32
-differs from run r18 by the changes of runs r25 to r32 (records in
-``runs/``), among them a column balanced to the routed tile's views, whose
-clock insertion is 42 ps (SS) below the global-routed tile's.
+The table in section 7 comes from the routed cluster of run r34, with the
+tile of run r33 in all eight positions, and from the flat timing run on them
+(``runs/r34_flat_timing_summary.txt``). Setup is met on every bus at SS and
+hold on every bus at FF. Hold at SS, which the table does not give, is
+not met from the tiles next to the column into their stations (-32.1 ps
+on tile 0's ``net_out_data``, -25.1 ps on tile 4's ``net_out_sel``) and on
+the scan buses of tiles 2 and 5 (-10.7 and -3.9 ps). Run r34's column
+tree was balanced to the global-routed tile's views, whose clock
+insertion is 42 ps (SS) over the routed tile's, so the stations are
+clocked late against the tiles' port registers. Run r32, balanced to the
+routed tile's views, met hold at SS on every bus (worst +7.7 ps, tile 4
+into the column) and missed setup only inside the column. The far buses
+of run r34 keep their setup margin (+14.5 ps on tile 7's configuration and
++17.7 ps on tile 3's data in at SS), with their repeaters at their own M6
+track's row (``runs/r33_r34_side_by_side.rst``).
 
 7. Table
 ========

@@ -23,7 +23,7 @@ check() {
   shift 2
   "$@" > "$logs/$name.log" 2>&1 || code=$?
   local last
-  last=$(grep -E 'PASS|FAIL' "$logs/$name.log" | tail -1)
+  last=$(grep -E 'PASS|FAIL|^LATENCY' "$logs/$name.log" | tail -1)
   if [ "$expect" = pass ]; then
     if [ $code -eq 0 ]; then echo "PASS $name: $last" >> "$summary"
     else echo "FAIL $name: $last (exit $code, see $logs/$name.log)" >> "$summary"; failures=$((failures + 1)); fi
@@ -45,8 +45,10 @@ check targets_tile         pass scripts/targets/targets.sh -d build/emu_tile/fin
 check shift_hold_ff        pass scripts/timing/tile_shift_hold.sh
 check shift_hold_ff_bad    fail scripts/timing/tile_shift_hold.sh -b
 check flat_timing          pass scripts/timing/flat_timing.sh
-check flat_timing_bad      fail scripts/timing/flat_timing.sh -b
-check flat_skew_bad        fail scripts/timing/flat_timing.sh -k
+# Each bad input must fail for its own cause, not only for a miss that the
+# design has anyway: unannotated drivers, and the skew line.
+check flat_timing_bad      fail bash -c 'scripts/timing/flat_timing.sh -b | tee /dev/stderr | grep -qE "^FAIL flat func SS: .* [1-9][0-9]* unannotated" && exit 1 || exit 0'
+check flat_skew_bad        fail bash -c 'scripts/timing/flat_timing.sh -k | tee /dev/stderr | grep -q "^FAIL skew func SS" && exit 1 || exit 0'
 check bus_plan             pass scripts/bus_plan/bus_plan.sh
 check bus_plan_bad         fail scripts/bus_plan/bus_plan.sh -b
 # LAYOUT_RUN names the run in the generated margins table.
