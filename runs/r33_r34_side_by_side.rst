@@ -186,7 +186,10 @@ tile's flow. That chain has not been run yet.
 
 The project's layout checks (``r34_layout_checks.txt``) pass on r34 with
 r33's tile for the scan proofs, scan shift through all 8 chains, scan
-capture, targets and shift hold, each with its bad input failing.
+capture, targets, shift hold, the bus plan, the margins by position, and
+the latency (4 cycles on all 80 pairs) and four-state reset simulations on
+the RTL and on the routed netlists, each with its bad input failing. Only
+flat timing fails (section 5).
 ``make handoff`` wrote and read back all 18 views of both levels
 (``build/handoff/MANIFEST.txt``); the tile's hand-off LEF and Liberty are
 byte for byte the views that the cluster's sign-off read.
