@@ -40,8 +40,8 @@ views and are estimates.
 | LUT evaluations per tile per cycle | 32 | 32 | bench run `workload`; tile sign-off `goals` |
 | cycles per emulated cycle | 64 | 64 | bench run `workload` (RTL) |
 | AHB-Lite configuration load, address order | - | one beat every two cycles (one wait state each) | bench run `workload`: 66,339 cycles in all |
-| network latency, all 80 pairs | one figure, at most 6 | 4 cycles on all 80 | `scripts/verify/latency.sh` (RTL) |
-| no unknown control output after reset, cluster stopped | none | none | `scripts/verify/reset_x.sh` (RTL, Icarus) |
+| network latency, all 80 pairs | one figure, at most 6 | 4 cycles on all 80, on the RTL and on the routed netlists of run r34 with r33's tile | `scripts/verify/latency.sh` (RTL; `-f` with the netlists, Icarus) |
+| no unknown control output after reset, cluster stopped | none | none, on the RTL and on the routed netlists of run r34 with r33's tile | `scripts/verify/reset_x.sh` (Icarus; `-f` with the netlists) |
 | tile utilization | 52% | 53.2% routed | `scripts/targets/targets.sh` (run r17); tile sign-off `placement`, run r24 |
 | tile setup slack, routed, SS | met | +17.6 ps | tile sign-off `slack`, run r33 (r27, r31 the same) |
 | tile hold slack, routed, FF | met | +7.4 ps (+13.0 ps at SS) | tile sign-off `slack`, run r33 (r27, r31 the same) |
@@ -202,16 +202,14 @@ Open weaknesses, also listed in `signoff/pending`, the design review
 * The project's own vectorless IR script is retired: it repeated a check
   that sign-off makes. Static IR drop is judged by sign-off's ir check at
   each level, which holds the split (tile 1.0%, cluster 2.0%).
-* The project's own layout checks: on the tile of run r31, scan shift,
-  targets and shift hold were run alone and pass; flat timing and the bus
-  plan table were run on r32 with r31's tile, and `scripts/layout_checks.sh`
-  was started on them: its scan proofs and scan shift through the cluster
-  pass (`runs/r32_layout_checks.txt`). Its later checks (scan capture,
-  targets, shift hold, flat timing, bus plan, latency, reset) had not
-  ended when these figures were written, and the cross-level port skew
-  was not run on r32.
-* The cluster's DRC was judged on the 656 windows (a fifth of the die's
-  3,276) that sign-off draws; the others were not run.
+* The project's own layout checks ran whole on run r34 with r33's tile
+  (`runs/r34_layout_checks.txt`): all pass, each bad input failing, but
+  flat timing, which misses hold at SS and the cross-level skew at SS
+  (`runs/r34_flat_timing_summary.txt`). The flat-timing bad inputs now
+  must fail for their own cause (unannotated drivers, the skew line);
+  their logs on r34 show both causes.
+* The cluster's DRC was judged on the windows that sign-off draws (656
+  of the die's 3,276 in r30); the others were not run.
 * Three mutants survive the bench (27 of 30 caught): two invert a hop-4
   lockup latch's clock, which the RTL bench cannot reach since it ties
   the scan ports, and one removes a tile register's reset that no port
