@@ -48,6 +48,7 @@ r31   emu_tile      rebuilt, sign-off (25)     +17.6        0          +7.4     
 r32   emu_cluster   on routed views (26)       -20.7        -117.6     +0.5      0         0      -
 r33   emu_tile      rebuilt, sign-off (27)     +17.6        0          +7.4      0         clean  53.2
 r34   emu_cluster   side by side (28)          0.0 (29)     0          +5.0      0         clean  -
+r35   emu_cluster   latch taps (30)            -4.3         -7.3       -21.9     0         0      -
 ====  ============  =========================  ===========  =========  ========  ========  =====  ==========
 
 (1) without the scan hops into the tiles, which read -176.4 ps in the flow
@@ -175,6 +176,11 @@ corner's.
 (29) met at every corner; the 0.0 ps is a latch's time borrowing. Flat
 timing of r34 with r33's tile misses hold by 32.1 ps at SS.
 
+(30) r34's placement, tree and route on the routed tile's views and the
+lockup latches on earlier taps; figures from sign-off's ``--only
+slack,clocks,electrical`` (setup at SS, hold at FF). DRC column: router
+markers.
+
 Records:
 
 * ``r01_tile_outline.rst``: the first placed tile is 10% over its
@@ -241,3 +247,7 @@ Records:
 * ``r33_r34_side_by_side.rst``: both levels rebuilt side by side, the
   column's setup closed and the slew misses down to 17, with the flat hold
   miss that the early clock tree leaves (runs r33, r34).
+* ``r35_cluster_latch_taps.rst``: the lockup latches on earlier taps, which
+  bring the port skew within the limit but break the clock slew, and the
+  tree on the routed tile's views, with hold misses at FF between the
+  gated and ungated branches.

@@ -98,6 +98,15 @@ cluster's tree on the routed views (`CLUSTER_EARLY=0`, the default) and
 places the cluster beside the tile's flow; that chain has not been run.
 `make signoff CLUSTER_EARLY=1` builds r34's chain.
 
+Run r35 (`runs/r35_cluster_latch_taps.rst`), after r34, put the lockup
+latches on earlier taps of the column's tree and built the tree on the
+routed tile's views. Its port skew is within 50 ps at every corner
+(41.9 ps at SS), but the latches' clock pins break the clock slew limit
+(117.9 ps at TT), and hold misses by 21.9 ps at FF between the column's
+gated and ungated branches, with setup -4.3 ps at SS on two AHB-Lite
+endpoints (`--only` run; no whole run). r34 therefore keeps the figures
+above, while the committed flow (commit `1d7dca9` onwards) is r35's.
+
 The changes since r18, each at its cause:
 
 * Tile edge (r18: 29 router-check markers, one LVS short, all at tiles'
