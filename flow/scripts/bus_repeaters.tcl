@@ -39,6 +39,22 @@
 # shortens the crossing of tile column 0 from 199 to about 190 um and
 # leaves the others at one tile pitch. The near tiles' repeaters keep
 # their pins' heights and the channel's middle.
+#
+# Scan nets over the tiles (run r40). The tiles' scan pins stand at one
+# height in the band's lower part, and every scan hop crosses a tile: hops
+# 1 to 3 from a tile's scan_out (west edge) to the next hop latch in the
+# channel east of that tile, hop 4 from the far tile's scan_out to its
+# latch in the column. Left to repair_design, their "wire" buffers stood
+# wherever the Steiner tree put them, the hop 4 nets below the band, so
+# that the global router took them into the band's lowest rows over the
+# far buses' tracks and moved three of those buses 17 to 37 um along the
+# band; at sign-off those three, and the three hop 4 nets, were six of the
+# twelve slews over 320 ps at SS (run r39). So the scan nets get tracks
+# in the same order: a hop 4 net is a far output of its tile (repeaters
+# in channels 0 to 3), the hops 1 to 3 of a chain share one track (they
+# cross different tiles) with a repeater in the channel on either side of
+# the tile that they cross, and the scan enable's broadcast chain of each
+# row (insert_broadcast_repeaters) gets a track of its own.
 proc insert_bus_repeaters {cell near_cell} {
   set block [ord::get_db_block]
   set tiles {}
@@ -66,23 +82,51 @@ proc insert_bus_repeaters {cell near_cell} {
   set halo [ord::microns_to_dbu 1.0]
   set cell_width [[[ord::get_db] findMaster $cell] getWidth]
 
-  # The tile pins to repeat, with their nets' far ends
+  # The tile pins to repeat, with their nets' far ends. A far entry's
+  # first field is empty where it only takes a track: a chain's hops 1 to
+  # 3 (key hop,ROW,CHAIN) and a row's scan enable (key bcast,ROW).
   set far_pins {}
   set near_pins {}
+  set hop_nets {}
+  set column_east [expr {[lindex $lefts 0] - $channel_width}]
   foreach inst $tiles {
     set column [lsearch -exact $lefts [[$inst getBBox] xMin]]
     if {$column < 0} { error "[$inst getName] stands in no tile column" }
+    set row_y [[$inst getBBox] yMin]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       set name [[$iterm getMTerm] getName]
+      set box [$iterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$name eq "scan_en" && $column == 0} {
+        lappend far_pins [list "" bcast,$row_y 0 $y $row_y]
+        continue
+      }
+      if {[regexp {^scan_out\[(\d+)\]$} $name -> chain]} {
+        set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        if {[llength $others] != 1 || [llength [$net getBTerms]]} { error "$name of [$inst getName] is not on a two-pin net" }
+        set other [lindex $others 0]
+        lassign [$other getAvgXY] found other_x
+        if {!$found} { error "[$other getName] has no placed pin" }
+        if {$other_x < $column_east} {
+          # Hop 4, to the column
+          lappend far_pins [list $iterm $other $column $y $row_y]
+        } elseif {$other_x > [[$inst getBBox] xMin] + $tile_width / 2 && $column < 3} {
+          # (global placement may leave the latch over the tile's east edge)
+          # Hops 1 to 3, across this tile to the next latch
+          if {$column == 0} { lappend far_pins [list "" hop,$row_y,$chain 0 $y $row_y] }
+          lappend hop_nets [list $iterm $other $column $row_y $chain]
+        } else {
+          error "$name of [$inst getName] ends at x = [ord::dbu_to_microns $other_x] um, neither in the column nor east of the tile"
+        }
+        continue
+      }
       if {[string match scan_* $name] || $name eq "clk"} continue
       set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
       if {[llength $others] != 1 || [llength [$net getBTerms]]} { incr skipped; continue }
       set other [lindex $others 0]
       if {[[$other getInst] isBlock]} { incr skipped; continue }
-      set box [$iterm getBBox]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {$column == 0} {
         lappend near_pins [list $iterm $other $column $y $y]
       } else {
@@ -100,6 +144,7 @@ proc insert_bus_repeaters {cell near_cell} {
   set clearance [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]
   source flow/scripts/tile_geometry.tcl
   set assigned {}
+  set ::bus_scan_tracks [dict create]
   foreach row_y [lsort -unique -integer [lmap pin $far_pins { lindex $pin 4 }]] {
     set row_tile ""
     foreach inst $tiles { if {[[$inst getBBox] yMin] == $row_y} { set row_tile $inst; break } }
@@ -148,7 +193,11 @@ proc insert_bus_repeaters {cell near_cell} {
       set pin [lindex $pins $i]
       set ty [lindex $free [expr {int(($i + 0.5) * $tracks / double($count))}]]
       set worst [expr {max($worst, abs($ty - [lindex $pin 3]))}]
-      lappend assigned [lreplace $pin 3 3 $ty]
+      if {[lindex $pin 0] eq ""} {
+        dict set ::bus_scan_tracks [lindex $pin 1] $ty
+      } else {
+        lappend assigned [lreplace $pin 3 3 $ty]
+      }
     }
     puts [format "bus repeaters: band %.2f to %.2f um, %d far nets on %d free tracks, %.2f um from a pin at most" \
         [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] $count $tracks [ord::dbu_to_microns $worst]]
@@ -218,7 +267,43 @@ proc insert_bus_repeaters {cell near_cell} {
       incr inserted
     }
   }
-  puts "bus repeaters: $inserted inserted, $skipped tile pins not on a two-pin net to the column"
+  # Hops 1 to 3: a repeater on the chain's track in the channel west of
+  # the tile crossed (beside its scan_out pin) and one in the channel east
+  # of it (beside the latch), inserted from the latch outward.
+  foreach hop $hop_nets {
+    lassign $hop iterm other column row_y chain
+    set key hop,$row_y,$chain
+    if {![dict exists $::bus_scan_tracks $key]} { error "no track for scan chain $chain of the row at y = [ord::dbu_to_microns $row_y] um" }
+    set ty  [dict get $::bus_scan_tracks $key]
+    set row [expr {int(floor(double($ty - $core_y) / $row_height))}]
+    set y   [ord::dbu_to_microns [expr {$core_y + $row * $row_height}]]
+    set inst [$iterm getInst]
+    set load $other
+    foreach k [list [expr {$column + 1}] $column] {
+      set slot [expr {[dict exists $slots $k,$row] ? [dict get $slots $k,$row] : 0}]
+      dict set slots $k,$row [expr {$slot + 1}]
+      if {$k == 0} {
+        set edge [expr {[lindex $lefts 0] - $halo - $end_cap - ($slot + 1) * $cell_width}]
+        set x [expr {int(floor(double($edge) / $site_width)) * $site_width}]
+      } else {
+        set edge [expr {[lindex $lefts [expr {$k - 1}]] + $tile_width + $halo + $end_cap + $slot * $cell_width}]
+        set x [expr {int(ceil(double($edge) / $site_width)) * $site_width}]
+      }
+      set tag [regsub -all {\W} "[$inst getName]_scan_out_${chain}_[expr {round([ord::dbu_to_microns $x])}]" _]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$load getName]] \
+          -location [list [ord::dbu_to_microns $x] $y] -buffer_name bus_rep_$tag -net_name bus_rep_$tag
+      set driver [[$load getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match *bus_rep_$tag* [[$driver getInst] getName]]} {
+        error "insert_buffer made no bus_rep_$tag"
+      }
+      set repeater [$driver getInst]
+      lappend repeaters [$repeater getName]
+      set load [$repeater findITerm A]
+      incr inserted
+    }
+  }
+  set ::bus_repeater_rows [list $core_y $row_height]
+  puts "bus repeaters: $inserted inserted ([llength $hop_nets] scan hops across one tile), $skipped tile pins not on a two-pin net to the column"
   return $repeaters
 }
 
@@ -229,10 +314,11 @@ proc insert_bus_repeaters {cell near_cell} {
 # above. Left to repair_design, each row's branch was one M6 net of 600 um
 # with a single BUFx24 at the column, since no cell stands over the tiles:
 # the far tiles' scan_en read 884 ps of slew at SS at global route (run
-# r29). Each row gets a chain of repeaters instead, one in every channel at
-# the height of the tiles' pin: the repeater in channel k drives the pin of
-# the tile in column k and the next repeater, so that no segment is longer
-# than a tile pitch.
+# r29). Each row gets a chain of repeaters instead, one in every channel:
+# the repeater in channel k drives the pin of the tile in column k and the
+# next repeater, so that no segment is longer than a tile pitch. The scan
+# enable's repeaters stand on its own band track (insert_bus_repeaters),
+# any other broadcast net's at the tiles' pin height.
 proc insert_broadcast_repeaters {cell} {
   set block [ord::get_db_block]
   set tiles {}
@@ -268,7 +354,20 @@ proc insert_broadcast_repeaters {cell} {
       lappend row_pins([expr {([$box yMin] + [$box yMax]) / 2}]) $iterm
     }
     foreach y [lsort -integer [array names row_pins]] {
-      set y_um [ord::dbu_to_microns $y]
+      # The scan enable's own track (insert_bus_repeaters), in the placement
+      # row that holds it; other broadcast nets keep the pins' height.
+      set row_y [[[lindex $row_pins($y) 0] getInst] getBBox]
+      set key bcast,[$row_y yMin]
+      if {[[[lindex $row_pins($y) 0] getMTerm] getName] eq "scan_en"} {
+        if {![info exists ::bus_scan_tracks] || ![dict exists $::bus_scan_tracks $key]} {
+          error "broadcast repeaters: no track for $net_name in the row at y = [ord::dbu_to_microns [$row_y yMin]] um"
+        }
+        lassign $::bus_repeater_rows core_y row_height
+        set ty [dict get $::bus_scan_tracks $key]
+        set y_um [ord::dbu_to_microns [expr {$core_y + int(floor(double($ty - $core_y) / $row_height)) * $row_height}]]
+      } else {
+        set y_um [ord::dbu_to_microns $y]
+      }
       for {set k 0} {$k < 4} {incr k} {
         set loads {}
         foreach iterm $row_pins($y) {
@@ -282,7 +381,7 @@ proc insert_broadcast_repeaters {cell} {
             -buffer_name bcast_rep_$tag -net_name bcast_rep_$tag
         incr inserted
       }
-      puts "broadcast repeaters: $net_name, row at y = $y_um um, [llength $row_pins($y)] tile pins"
+      puts "broadcast repeaters: $net_name, pins at y = [ord::dbu_to_microns $y] um, repeaters at y = $y_um um, [llength $row_pins($y)] tile pins"
     }
   }
   puts "broadcast repeaters: $inserted inserted"
