@@ -87,7 +87,7 @@ $(TILE_MIN_FF) $(TILE_PORTS_FF) &: $(call stamp,$(TILE)/views/emu_tile_ff.lib $(
 CTS_MIN_VIEWS     = $(if $(filter 1,$(CLUSTER_EARLY)),,$(TILE_MIN_SS) $(TILE_MIN_FF))
 
 $(CLUSTER)/6_cts.odb: $(CLUSTER)/5_place.odb $(TILE_VIEW_STAMPS) $(CTS_MIN_VIEWS) \
-        $(call stamp,flow/scripts/cluster_cts.tcl $(CLUSTER_SDC))
+        $(call stamp,flow/scripts/cluster_cts.tcl flow/scripts/bus_repeaters.tcl $(CLUSTER_SDC))
 	$(CLUSTER_VIEWS) $(if $(filter 1,$(CLUSTER_EARLY)),,TILE_PORTS_SS=$(TILE_PORTS_SS) TILE_PORTS_FF=$(TILE_PORTS_FF)) \
 	    $(call run_stage,$(CLUSTER)/logs/6_cts.log,flow/scripts/cluster_cts.tcl)
 

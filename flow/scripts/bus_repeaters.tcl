@@ -392,17 +392,34 @@ proc insert_broadcast_repeaters {cell} {
 # crossings over the tiles (2,226 "wire" buffers at placement, run r30's
 # first try), and legalizing such buffers moves them off the band (run
 # r09). The mark is set on the database's nets, since the timer's names
-# of these hierarchical nets need escapes.
-proc mark_bus_repeater_nets {mark} {
+# of these hierarchical nets need escapes. With crossings set, only the
+# nets from one repeater to the next (the tile crossings) are marked, for
+# timing repair: hold repair put a BUFx2 ahead of a scan hop's crossing of
+# tile 2, which then read 264 ps of slew at global route (run r40), while
+# the short nets into a latch or a tile pin may take hold buffers.
+proc mark_bus_repeater_nets {mark {which nets}} {
+  if {$which ni {nets crossings}} { error "mark_bus_repeater_nets: nets or crossings, not $which" }
+  set crossings [expr {$which eq "crossings"}]
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match *bus_rep_* [$inst getName]] && ![string match *bcast_rep_* [$inst getName]]} continue
+    if {![bus_repeater_name [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setDoNotTouch $mark
-        incr count
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$crossings} {
+        set crossing 0
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [bus_repeater_name [[$load getInst] getName]]} { set crossing 1 }
+        }
+        if {!$crossing} continue
       }
+      $net setDoNotTouch $mark
+      incr count
     }
   }
-  puts "bus repeater nets marked [expr {$mark ? "do-not-touch" : "free"}]: $count"
+  puts "bus repeater [expr {$crossings ? "crossings" : "nets"}] marked [expr {$mark ? "do-not-touch" : "free"}]: $count"
+}
+
+proc bus_repeater_name {name} {
+  return [expr {[string match *bus_rep_* $name] || [string match *bcast_rep_* $name]}]
 }

@@ -2,6 +2,7 @@
 # cluster_cts.tcl : cluster clock trunk, column tree and timing repair
 # ==============================================================================
 source flow/scripts/flow_checks.tcl
+source flow/scripts/bus_repeaters.tcl
 set cluster_dir    [expr {[info exists ::env(CLUSTER_DIR)] ? $::env(CLUSTER_DIR) : "build/emu_cluster"}]
 set sdc_files      {constraints/port_drive.sdc constraints/emu_cluster_flow.sdc constraints/cluster_flow_scan_enable.sdc}
 set reports        $cluster_dir/reports
@@ -620,8 +621,10 @@ report_worst_slack -min -digits 1
 # ==============================================================================
 # The hold margin covers flat timing across the levels, which read hold a
 # few ps worse than the tile's view.
+mark_bus_repeater_nets 1 crossings
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+mark_bus_repeater_nets 0 crossings
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -178,8 +178,10 @@ global_route -start_incremental
 mark_bus_repeater_nets 1
 repair_design -slew_margin 20
 mark_bus_repeater_nets 0
+mark_bus_repeater_nets 1 crossings
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+mark_bus_repeater_nets 0 crossings
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -197,7 +199,9 @@ if {$overflow} {
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 global_route -start_incremental
+mark_bus_repeater_nets 1 crossings
 repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+mark_bus_repeater_nets 0 crossings
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
