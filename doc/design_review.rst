@@ -855,3 +855,243 @@ it.
      - Resolved in the bus plan, section 3, and the datasheet, section
        9.2, with the figures of run r39.
      - both sections read against the figures of run r39
+
+6. Review of the scan track change
+==================================
+
+The change gives the scan nets that cross a tile tracks of their own in
+the reserved band, in the ordered assignment of the far buses. A hop 4 net
+is repeated as a far output of its tile, the hops 1 to 3 of a chain share
+one track with a repeater in the channel on either side of the tile
+crossed, and the scan enable's broadcast chain of each row stands on a
+track of its own. It was read against the customer's requirements,
+Eight-Tile LUT Emulation Cluster, Eight-Tile LUT Emulation Cluster Bus
+Plan, Eight-Tile LUT Emulation Cluster Integration and section 5 of this
+review. The tile and band geometry, the cluster's placement flow, the
+column scan stitch and the cluster's constraints were read with it, and so
+were the record of run r39, its global-route guides measured against the
+repeaters' heights, and the log of a placement trial of the change. No run
+of this change existed when it was read, and no flow was run for this
+review. The track and slot figures below were worked out from the tile
+abstract's straps and pins on the cluster's M6 track grid by the change's
+own assignment rule. They reproduce the trial's counts (639 far nets a row
+on 899 and 898 free tracks, at most 2.04 um from a pin, broadcast
+repeaters at y = 69.93 and 317.52 um). Gcell rows are taken as 0.57 um,
+the pitch of run r39's guides, so the figures per gcell row are estimates.
+Section numbers refer to the datasheet, as above.
+
+The findings are listed below, most important first, each with its
+resolution or the question left open and the run or test that must settle
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution or question
+     - Run or test owed
+   * - DR-41
+     - The change removes the detours of the scan nets but not the coupling
+       that makes a straight segment over tile column 0 miss. Each hop 4
+       segment there becomes a BUFx12f stage of about 190 um like a far
+       bus, and in run r39 such segments with both neighbours read a mean
+       of 297.9 ps at SS, with 151 of 798 over 300 ps and 8 over 320 ps.
+       The scan enable's segments over tile column 0 already lay within
+       1.2 um of their pins in run r39's global route (0.12 um in the north
+       row), so its 324.4 ps came from its neighbours, which a reserved
+       track does not change. The nine scan entries of a row also sort next
+       to each other, because their pins are adjacent in the port field.
+       They take 12 consecutive tracks (316.880 to 317.584 um in the north
+       row, 70.096 to 70.800 um in the south row). By the assignment every
+       scan net has another scan net on an adjacent track, and two of them
+       in each row have one on both sides.
+     - serious
+     - Open. The change can be expected to mend only the detour part of
+       the three hop 4 misses. Alternating the scan nets with empty tracks
+       would keep them apart, as placeholder entries in the ordered
+       assignment and, for the detailed route, as closures like those over
+       tile columns 1 and 2. This takes about ten more tracks a row over
+       tile column 0, where about 260 are spare, but the gcell rows of the
+       scan block already carry 6 to 7 nets on 9 free tracks by the
+       assignment. Whether they can spare the tracks must be read from the
+       global route.
+     - band neighbour table of run r40 for the scan nets alone (segments
+       by tile column, neighbours and SS slew) beside run r39's, then
+       sign-off's electrical check at SS, TT and FF with the hop 4 nets and
+       the scan enable's net named
+   * - DR-42
+     - Over tile columns 1 and 2 the scan block becomes the band's densest
+       spot. All nine scan nets of a row continue over both tile columns,
+       so the central gcell row of the block carries 6 nets on 9 free
+       tracks there. No other gcell row holds more than 5 over tile column
+       1 or more than 3 over tile column 2. By the assignment the scan nets
+       are the only nets over those tile columns with both neighbours (one
+       in the north row, two in the south row). The closure rule of the
+       detailed route then leaves that gcell row 6 open tracks for its 6
+       nets. It also closes 4 of the 9 scan tracks of each row, all four
+       hop 4 tracks in the north row and the shared hop tracks of chains 5
+       to 7 in the south row, so these nets must jog at both tile edges
+       (DR-37). A hop 2 or hop 3 net has a single segment, which then jogs
+       at both of its ends, within 2 um of the channels where its repeaters
+       and the hop latches stand.
+     - moderate
+     - Open. Either the closure rule keeps the scan tracks open, or the
+       closures of the scan block are moved so that the scan tracks fall
+       between them. The rule that keeps a track open reacts only to the
+       number of nets in a gcell row, not to which nets stand on closed
+       tracks.
+     - band spacer lines of run r40 for tiles 1, 2, 5 and 6 (closed, open
+       and kept), router markers within 16 um of channels 1 to 3 at the
+       scan block's height, and the count of scan nets with an M6 jog at a
+       channel
+   * - DR-43
+     - The channels' slots fill up beside the scan block. In channels 1
+       and 2 a row held at most 4 repeaters before the change, and the rows
+       of the hop tracks now hold 5 (316.98 um in the north row, 70.20 um
+       in the south row) and 6 (70.47 um). Six BUFx12f of 0.972 um reach 6.94 um into
+       the 11.72 um channel, past its middle. The same rows hold cells that
+       the slots do not count. These are the four hop latches of the
+       channel (DLLx1, beside the next tile's ``scan_in`` pins at 316.28 to
+       317.10 um and 70.62 to 71.44 um), their BUFx4 hop drivers and, after
+       the clock tree, their BUFx2 clock buffers. The broadcast repeaters
+       are rounded to the row of their track as the others are (rows 69.93
+       and 317.52 um for tracks at 70.096 and 317.584 um), but they stand
+       at each channel's middle and take no slot. In channel 0 they land on
+       the place of tile 0's and tile 4's ``cfg_valid`` repeater (BUFx4 at
+       x = 45.98 um in the same rows). The repeaters are placed but not
+       fixed, so every detailed placement (placement, clock tree and each
+       repair round at global route) may move one off the row of its
+       track, which is how run r33's first placement failed. The trial's
+       legalization moved cells by up to 5.8 um without naming them, and
+       the flow has no check of the repeaters' rows.
+     - moderate
+     - Open. The broadcast repeaters take slots from the same count as the
+       other repeaters. After each detailed placement a check lists every
+       bus and broadcast repeater whose row is not its track's row and
+       stops the stage on any. Fixing the repeaters after insertion is the
+       alternative, provided the latches and hop drivers still find room.
+     - repeaters off their track's row after placement, clock tree and
+       global route in run r40 (none expected), and the cell behind the
+       trial's 5.8 um displacement
+   * - DR-44
+     - On a shared hop track the two nets in channel 1, and those in
+       channel 2, must meet end to end. The hop that arrives from the west
+       ends at its repeater's input and the hop that leaves east starts at
+       its repeater's output, so the arriving hop's repeater must take the
+       western slot. The slots are handed out hop by hop in the order in
+       which the database lists the tiles, and nothing in the code sets
+       that order. With the tile columns listed west to east the order is
+       right. Listed otherwise, the two nets overlap on their track for
+       about one cell width at each of the 16 places concerned (channels 1
+       and 2, four chains, two rows), and the detailed router must move one of them off its track where the
+       channel is most crowded (DR-43).
+     - moderate
+     - The hop nets are sorted by tile column, west to east, before their
+       repeaters are inserted, and the stage stops if an arriving hop's
+       repeater stands east of the leaving hop's.
+     - slot order of the 16 pairs in run r40's placed database, and the
+       routed M6 of the shared tracks in channels 1 and 2 with no jog
+   * - DR-45
+     - The change bounds hop 4 over the tiles but not its last segment,
+       from the repeater at channel 0's east edge to the hop 4 latch. The
+       latch is fenced into the column at global placement, while it still
+       drives the buffer of ``scan_out[k]`` (ports at y = 12.2 to
+       27.1 um), and the column stitch that moves its output to the
+       column's flops comes after. The latch can therefore stand far south
+       of its track (316.9 to 317.5 um in the north row). In run r39 the
+       repair buffers of the hop 4 nets over tile column 0 stood 17 to
+       26 um below the tiles' ``scan_out`` pins in both rows, which
+       suggests that the latches lie south of the pins. The segment is
+       driven by a repeater, so it is do-not-touch while design repair
+       runs, and nothing bounds its length.
+     - moderate
+     - Open. The latch can be moved to the column's east edge at its
+       track's row when the repeaters are inserted. A length limit in the
+       repeater step would at least make a long segment visible.
+     - length, layers and SS slew of the eight segments from channel 0 to
+       the hop 4 latches in run r40, with the latches' positions
+   * - DR-46
+     - The chains keep their order and function. The repeaters are
+       buffers, which the chain trace passes and which do not invert, so
+       the scan shift simulation's prediction from the flop counts stands.
+       The lockup latches stay at the capture end of each hop, so the long
+       wire still lies on the latch's input, with a whole cycle, and not on
+       its output (run r10). In shift the repeaters add delay only to the
+       data side of the hold check into a latch at its rising edge, so hold
+       there should not fall. In ``func``, and in the flow with
+       ``scan_en`` free, a hop's delay sets how much time its latch
+       borrows, and the path out of the latch pays for it. The setup gate
+       at global route leaves out only the paths into a tile's
+       ``scan_in``, not those from a hop 4 latch into the column's first
+       flop. Setup and hold repair still act on the repeaters' nets, and a
+       buffer that they add stands wherever the repair puts it.
+     - minor
+     - Accepted. The trial's placement read +6.2 ps of setup at SS, with
+       none of its ten worst paths on a scan hop, and +39.1 ps of hold on
+       the hop 0 latches, both with ideal clocks.
+     - sign-off in ``shift`` at SS, TT and FF and the flat ``shift`` run
+       with ``scan_en`` free (R2-1), with the worst hold into each hop's
+       latches, the scan shift and capture simulations on run r40's routed
+       cluster, and the buffers that repair added on scan nets
+   * - DR-47
+     - The hop 0 nets are left to design repair, and in the north row they
+       are the longest scan wires outside the band. The ``scan_in`` ports
+       stand at y = 29.2 to 46.3 um and tile 0's ``scan_in`` pins at 316.3
+       to 317.1 um, so each of chains 0 to 3 runs about 270 um along the
+       column or channel 0 through its latch, which global placement
+       leaves unfenced between the port and the tile. Its "wire" buffers
+       stand wherever the Steiner tree puts them, as the hop 4 buffers did
+       in run r39. They take no band track, but they can land in the rows
+       of channel 0 whose east-edge slots and middle hold the repeaters.
+     - minor
+     - Accepted if run r40 shows no repeater moved by them (DR-43) and no
+       slew miss on them. Otherwise the north row's hop 0 nets get
+       repeaters at fixed heights in channel 0.
+     - positions of the hop 0 latches, hop drivers and repair buffers in
+       run r40, and the SS slew of their nets
+   * - DR-48
+     - The change's account of run r39 holds for the south row only, where
+       the tiles are mirrored and the scan pins stand 5.9 to 8.1 um above
+       the band's lower edge. There the hop 4 segments over tile column 0
+       lay at 64.7 to 68.7 um, with their buffers at 49.5 to 53.6 um, and
+       four bus nets over tile column 0 were moved 16.8 to 37.3 um from
+       their pins (tile 5's ``cfg_data[5]``, tile 6's ``cfg_data[2]``, tile
+       5's ``net_in_data[17]`` and ``net_in_data[30]``). Tile 5's
+       ``net_in_data[17]``, moved 22.3 um, is not among run r39's slew
+       misses. In the north row the scan pins stand 5.9 to 8.1 um below the
+       band's upper edge, the hop 4 segments stayed inside the band, and no
+       far net was moved more than 6.0 um. The code comment that places the
+       scan pins in the band's lower part is therefore wrong for the north
+       row. The nine added entries also shift the track of nearly every bus
+       net (all but about 50 of the 630 in a row, by 5.7 tracks on average
+       and up to 22), so run r40's global route differs from run r39's
+       everywhere.
+     - minor
+     - The comment names the south row. Run r40 is compared with run r39
+       by tile column and neighbour class, not net by net.
+     - distance of the four moved nets from their tracks in run r40's
+       global route (about 2 um at most), and the band report and band
+       neighbour table of runs r39 and r40 side by side
+   * - DR-49
+     - The change makes parts of Eight-Tile LUT Emulation Cluster Bus Plan,
+       section 4, wrong. That section says that the scan nets are left out
+       and that the near tiles' nets get one BUFx4 in channel 0, and it
+       counts 4,200 repeaters. With the change, each ``scan_out`` net of
+       tiles 0 and 4 gets two BUFx12f, in channels 0 and 1, and the trial
+       inserted 4,280 bus repeaters and 8 broadcast repeaters. The
+       generated bus table repeats BUFx4 for tiles 0 and 4 and so far shows
+       no repeater on any scan bus. The datasheet, section 9.2, counts
+       3 x 219 = 657 signals over tile 0, where 639 nets a row cross it
+       (630 bus nets, 4 hop 4 nets, 4 hop 1 nets and the scan enable), 71%
+       of 899, because the far tiles' other scan pins end at latches in the
+       channels. Its description of the repeaters covers the far buses
+       only.
+     - minor
+     - Open until run r40. Both sections take its figures, and the bus
+       plan's section 4 gives the scan hops and the broadcast chain with
+       their channels and tracks.
+     - both sections read against the figures of run r40, and the bus
+       table generated again from it
