@@ -1,5 +1,5 @@
 # ==============================================================================
-# band_spacing.tcl : closed band tracks over the crossed tile columns
+# band_spacing.tcl : closed band tracks over tile columns 1 and 2
 # ==============================================================================
 # A far bus segment runs one tile pitch on M6 from repeater to repeater,
 # and its slew at sign-off follows its neighbours on the two tracks beside
@@ -31,15 +31,6 @@
 # inside their edges, so that the channels where the nets turn down to
 # their repeaters stay open, and they are removed again before the
 # detailed-route stage writes its database.
-#
-# Tile column 0 (run r42). With the scan nets on tracks of their own (run
-# r40), the global route moved no net more than 5.2 um along the band over
-# tile column 0, and the slews over 320 ps left there at SS were straight
-# segments with both neighbours (322.5 and 323.1 ps) and two segments
-# that the detailed route jogged between tracks in the crowded rows beside
-# the scan pins (347.0 and 440.3 ps). On run r41's global route the same
-# rule closes 200 and 184 of its 898 and 899 free tracks, and leaves 89
-# and 78 of its gcell rows as many open tracks as nets.
 
 # Creates the obstructions in the current block, which holds the global
 # route's guides; returns their count.
@@ -65,7 +56,7 @@ proc band_spacers_create {} {
   foreach inst $tiles {
     set box    [$inst getBBox]
     set column [lsearch -exact $lefts [$box xMin]]
-    if {$column > 2} continue
+    if {$column ni {1 2}} continue
     set mirrored [expr {[$inst getOrient] eq "MX"}]
     if {$mirrored} {
       set low  [expr {[$box yMax] - [ord::microns_to_dbu $band_top]}]

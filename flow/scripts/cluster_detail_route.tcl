@@ -24,7 +24,7 @@ if {[info exists ::env(PIN_ACCESS_ONLY)]} {
 # ==============================================================================
 # Detailed route
 # ==============================================================================
-# Every third band track closed over tile columns 0 to 2 (band_spacing.tcl)
+# Every third band track closed over tile columns 1 and 2 (band_spacing.tcl)
 source flow/scripts/band_spacing.tcl
 set band_spacers [band_spacers_create]
 band_spacers_check $band_spacers
