@@ -74,7 +74,10 @@ read_spef -corner ff $cluster_dir/7_2_views.spef
 # Sign-off's slew limit is 320 ps; setup and hold are met at zero. The
 # clock tree's cells are left alone: the port registers' skew is balanced
 # by hand (cluster_cts.tcl), within 50 ps.
-set setup_target   10.0
+# The setup target covers the flow's view against sign-off's: on run r41
+# the flow read +13.1 ps from rst_n into the slave's read-data registers
+# where sign-off read -3.7 ps at SS.
+set setup_target   20.0
 set hold_target    3.0
 set slew_target    290.0
 set log            [open $reports/eco_swaps.txt w]
@@ -151,6 +154,9 @@ for {set round 0} {$round < 30 && $setup_swaps < $setup_limit} {incr round} {
   foreach path [find_timing_paths -corner ss -path_delay max -slack_max $setup_target \
                     -group_path_count 100 -endpoint_path_count 1] {
     set endpoint [get_full_name [get_property $path endpoint]]
+    # The scan hops into the tiles read as half-cycle paths in the flow
+    # (cluster_global_route.tcl) and are left alone.
+    if {[regexp {^u_tile_\d/scan_in\[\d+\]$} $endpoint]} continue
     set batch {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
