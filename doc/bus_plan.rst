@@ -148,21 +148,25 @@ has the track beside each strap and every third track after it closed, so
 that each segment there has one neighbour at most. A track stays open
 where its gcell row would otherwise have fewer open tracks than the nets
 that the global route put through it. The open tracks by tile column are
-listed below for the row of tiles 0 to 3 and that of tiles 4 to 7 (run
-r39).
+listed below for the row of tiles 0 to 3 and that of tiles 4 to 7 (runs
+r39 and r43).
 
 ===========  ===================  ==============  ==========================
 Tile column  Free tracks          Open tracks     Segments with both
-                                                  neighbours (r38 / r39)
+                                                  neighbours (r38 / r43)
 ===========  ===================  ==============  ==========================
-0            898 / 899            all             807 / 798
-1            898 / 899            598 / 597       197 / 10
+0            898 / 899            all             807 / 813
+1            898 / 899            598 / 599       197 / 16
 2            898 / 899            595 / 595       17 / 0
 ===========  ===================  ==============  ==========================
 
 Seen by the global router, the closures moved 18 bus nets off the band
 after hold repair, so the global route sees every free track. Tile column
-0 keeps all its tracks, because its 634 nets a row need them.
+0 keeps all its tracks. Its 639 nets a row (run r43, scan nets included)
+leave no spare track in most of its gcell rows, and with the same rule
+applied there the detailed route stood at 13,121 violations after two
+iterations (run r42, stopped). The scan nets that cross a tile have band
+tracks of their own from run r40 (section 4).
 
 4. Repeaters
 ============
@@ -178,10 +182,15 @@ budget assumes, and the one in channel 0 takes the bus over tile 0 to the
 column. The far tiles' repeaters are BUFx12f, which drives a tile pitch of
 M6 (about 46 fF) in 36 ps at SS where BUFx4 takes 84 ps. The near tiles
 (0 and 4), whose short buses miss hold rather than setup, get one BUFx4 in
-channel 0. The scan nets and ``clk`` are left out. The repeaters by tile are
-listed below, with the counts of run r15 and the channel centres of the
-floorplan on the common track grid (Eight-Tile LUT Emulation Cluster,
-section 9.3).
+channel 0. The scan nets that cross a tile take band tracks in the same
+order (run r40): a hop 4 net, from a far tile's ``scan_out`` to its latch in
+the column, gets a BUFx12f in channels 0 to 3 like a far output, and the
+hops 1 to 3 of a chain share one track, with a BUFx12f in the channel on
+either side of the tile that each crosses. The scan enable's broadcast
+chain (one BUFx12f a channel) stands on a track of its own. ``clk`` is left
+out. The repeaters by tile are listed below, with the counts of run r40's
+placement and the channel centres of the floorplan on the common track grid
+(Eight-Tile LUT Emulation Cluster, section 9.3).
 
 =====  ===============  ==============================  =============
 Tiles  Repeaters a net  Channel centres x (um)          Repeaters
@@ -190,8 +199,11 @@ Tiles  Repeaters a net  Channel centres x (um)          Repeaters
 1, 5   2 (BUFx12f)      46.0, 244.7                     2 x 420 = 840
 2, 6   3 (BUFx12f)      46.0, 244.7, 443.4              2 x 630 = 1,260
 3, 7   4 (BUFx12f)      46.0, 244.7, 443.4, 642.1       2 x 840 = 1,680
-total                                                   4,200
+scan   4 or 2           channel edges                   32 + 48 = 80
+total                                                   4,280
 =====  ===============  ==============================  =============
+
+The eight broadcast repeaters of ``scan_en`` come on top.
 
 With BUFx4 in the channels between tiles only (runs r09 to r14), the
 router took some of the last segments over tile 0 down a channel and

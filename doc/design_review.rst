@@ -1095,3 +1095,18 @@ it.
        their channels and tracks.
      - both sections read against the figures of run r40, and the bus
        table generated again from it
+
+The runs of the change settled part of the table. The global route of run
+r40 moved no bus over tile column 0 more than 5.2 um from its pins' height
+(r39: 37.3 um), and no scan hop kept a "wire" buffer across a tile (DR-45,
+DR-48). It also showed a BUFx2 hold buffer driving a hop across tile 2
+with 264 ps of slew at global route, so from run r41 the repeater-to-
+repeater nets are do-not-touch around timing repair. Over tile column 0 the
+segments with both neighbours stayed at 809 in r40 and 813 in r43, as
+DR-41 expected, and one of them is still over the limit (322.5 ps). With
+the closures of section 5 applied there too (run r42), the detailed route
+stood at 13,121 violations after two iterations and was stopped. Shift
+timing is met across both levels in run r43 (hold +33.5 ps at SS and
++12.7 ps at FF, DR-46), and the bus plan's section 4 and the datasheet's
+section 9.2 now give the scan tracks (DR-49). DR-42 to DR-44 and DR-47
+were not measured.

@@ -620,8 +620,10 @@ Signals of one tile                                        Wires
 total                                                        219
 =========================================================  =======
 
-Tiles 1 to 3 give 3 x 219 = 657 signals over tile 0 (576 of them network
-bits), 73% of the 899 free tracks. At the global route of run r25 the band
+Tiles 1 to 3 give 3 x 219 = 657 signals (576 of them network bits). Of
+them 639 nets a row cross tile 0 on the band, 71% of its 899 free tracks,
+since the far tiles' other scan pins end at latches in the channels (run
+r43). At the global route of run r25 the band
 report counts 631 bus nets over tile 0 and as many over tile 4, about 70% of
 the free tracks (Eight-Tile LUT Emulation Cluster Bus Plan, section 3). The
 cluster's global route gives M6 no capacity adjustment, and the stage stops
@@ -636,8 +638,10 @@ track closed, so that no segment there has neighbours on both sides
 (Eight-Tile LUT Emulation Cluster Bus Plan, section 3). The closures are
 obstructions of the cluster's routing database alone and are removed
 before its layout is written. Over tile 0 the band has no spare track for
-them, and its straight segments with both neighbours read up to 326 ps of
-slew at SS (run r39).
+them, and its straight segments with both neighbours read up to 322.5 ps
+of slew at SS (run r43). The scan nets that cross a tile stand on band
+tracks of their own, in the same order as the buses, with their repeaters
+in the channels (run r40).
 
 9.3 Cluster
 -----------
