@@ -53,6 +53,10 @@ r36   emu_cluster   early views (31)           -12.6        -28.5      +2.5     
 r37   emu_tile      make signoff chain (32)    +17.6        0          +7.4      0         clean  53.2
 r38   emu_cluster   make signoff chain (33)    0.0 (29)     0          +13.0     0         clean  -
 r39   emu_cluster   band spacing (34)          0.0 (29)     0          +12.9     0         clean  -
+r40   emu_cluster   scan tracks (35)           -            -          -         0         0      -
+r41   emu_cluster   crossings kept (36)        -3.7         -8.3       +14.0     0         0      -
+r42   emu_cluster   tile 0 closures (37)       -            -          -         0         -      -
+r43   emu_cluster   ECO setup target (38)      0.0 (29)     0          +14.0     0         clean  -
 ====  ============  =========================  ===========  =========  ========  ========  =====  ==========
 
 (1) without the scan hops into the tiles, which read -176.4 ps in the flow
@@ -203,6 +207,22 @@ closed over tile columns 1 and 2 for the detailed route; whole
 ``--record`` run: SIGNOFF OPEN, 28 checks pass and electrical is open (12
 slew pins); all layout checks pass, flat timing met at SS and FF.
 
+(35) placed again with the scan nets that cross a tile on band tracks of
+their own; detailed route with no violation, then sign-off's ``--only
+electrical``: 4 slew pins at SS, worst 440.3 ps (r39: 12).
+
+(36) r40 with the tile crossings do-not-touch around timing repair at the
+tree and the global route; sign-off's whole run stopped in drc, with slack
+failing (-3.7 ps at SS, rst_n into the slave) and electrical open (3 slew
+pins, worst 437.5 ps); lvs, routing and ir pass.
+
+(37) r41's global route with the band tracks over tile column 0 closed as
+well; detailed route stopped at 13,121 violations after two iterations.
+
+(38) r41's routed cluster with the ECO's setup target at 20 ps; whole
+``--record`` run: SIGNOFF FAIL: 27 checks pass, electrical is open (3 slew pins) and levels fails, since the copied build folder held no tile sign-off run (power and IR then leave out the tiles); all layout checks pass, flat timing met at SS
+and FF.
+
 Records:
 
 * ``r01_tile_outline.rst``: the first placed tile is 10% over its
@@ -284,3 +304,7 @@ Records:
   tracks; every third track closed over tile columns 1 and 2 for the
   detailed route takes the segments there with both neighbours from 214
   to 10, and the slew misses from 13 to 12, 11 of them over tile column 0.
+* ``r40_r43_scan_tracks.rst``: the scan nets that cross a tile on band
+  tracks of their own and the tile crossings kept from timing repair take
+  the slew misses from 12 to 3; closures over tile column 0 stop the
+  detailed route, and a higher ECO setup target mends r41's setup miss.

@@ -10,7 +10,7 @@ inter-cluster link), an AHB-Lite slave for configuration load and run
 control, the step counter and a timebase for lockstep with neighbouring
 clusters. Every network pair has the same latency of four registers.
 
-![routed cluster, run r39](runs/emu_cluster_routed.png)
+![routed cluster, run r43](runs/emu_cluster_routed.png)
 
 The datasheet is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the tile buses' stations, layers, repeaters and slack
@@ -18,21 +18,24 @@ are in `doc/bus_plan.rst`, the notes for the chip team that places the
 cluster are `doc/integration.rst`, the tile's port budgets for another tile
 owner are `doc/tile_budgets.rst`, and the review of the architecture with
 the test or run for each finding is `doc/design_review.rst`. The routed
-cluster above is run r39's GDS, every layer, with the column on the west.
+cluster above is run r43's GDS, every layer, with the column on the west.
 
 ## Targets and measured results
 
-The figures come from `make signoff` in one checkout that began clean:
-run r37, the tile (flow unchanged since run r24, views byte-identical to
-run r33's), and run r39, the cluster (flow of commit `1e18e92`: r38's
-placement, tree and global route, then the detailed route with closed
-band tracks), each judged by a whole `--record` sign-off run, and by
-`scripts/layout_checks.sh` on their final databases, netlists and SPEF
-(`runs/r37_r38_signoff_chain.rst`, `runs/r39_band_spacing.rst`). The
-chain stopped twice at the cluster's global-route gate in r38; each stop
-was mended, committed and the chain run again in the same checkout, and
-r39 is a later invocation there that rebuilt the cluster from its global
-route. Figures that r39 did not change still name r38. Timing is at SS (0.63 V, 100 C) for
+The tile's figures come from `make signoff` in one checkout that began
+clean: run r37 (flow unchanged since run r24, views byte-identical to run
+r33's), whose whole `--record` run passed again in the checkout of run r40 at commit
+`523a81a` (`runs/r37_r38_signoff_chain.rst`). The cluster's figures come
+from run r43, at the flow of commit `8764f12`: placement with the scan nets
+on band tracks (r40), the tree and global route with the tile crossings
+kept from timing repair (r41), the detailed route with closed band tracks
+over tile columns 1 and 2 (as r39), and the ECO with its 20 ps setup target
+(r43), judged by a whole `--record` sign-off run and by
+`scripts/layout_checks.sh` (`runs/r40_r43_scan_tracks.rst`). r41 was built
+from placement in a build folder copied from the r39 chain's, and r43 from
+r41's routed database by the ECO stage, so the cluster of r43 is not yet
+the product of one uninterrupted chain. Figures that r43 did not measure
+name their runs. Timing is at SS (0.63 V, 100 C) for
 setup and FF for hold, with 5% OCV and 30 ps setup and 8 ps hold
 uncertainty. Memory timing and power rest on the typical-only memory
 views and are estimates.
@@ -42,8 +45,8 @@ views and are estimates.
 | LUT evaluations per tile per cycle | 32 | 32 | bench run `workload`; tile sign-off `goals` |
 | cycles per emulated cycle | 64 | 64 | bench run `workload` (RTL) |
 | AHB-Lite configuration load, address order | - | one beat every two cycles (one wait state each) | bench run `workload`: 66,339 cycles in all |
-| network latency, all 80 pairs | one figure, at most 6 | 4 cycles on all 80, on the RTL and on the routed netlists of runs r39 and r37 | `scripts/verify/latency.sh` (RTL; `-f` with the netlists, Icarus) |
-| no unknown control output after reset, cluster stopped | none | none, on the RTL and on the routed netlists of runs r39 and r37 | `scripts/verify/reset_x.sh` (Icarus; `-f` with the netlists) |
+| network latency, all 80 pairs | one figure, at most 6 | 4 cycles on all 80, on the RTL and on the routed netlists of runs r43 and r37 | `scripts/verify/latency.sh` (RTL; `-f` with the netlists, Icarus) |
+| no unknown control output after reset, cluster stopped | none | none, on the RTL and on the routed netlists of runs r43 and r37 | `scripts/verify/reset_x.sh` (Icarus; `-f` with the netlists) |
 | tile utilization | 52% | 53.2% routed | `scripts/targets/targets.sh` (run r17); tile sign-off `placement`, run r24 |
 | tile setup slack, routed, SS | met | +17.6 ps | tile sign-off `slack`, runs r33 and r37 (r27, r31 the same) |
 | tile hold slack, routed, FF | met | +7.4 ps (+13.0 ps at SS) | tile sign-off `slack`, runs r33 and r37 (r27, r31 the same) |
@@ -52,21 +55,21 @@ views and are estimates.
 | tile static IR drop | 1.0% | 0.92% (worst rail) | tile sign-off `ir` (workload activity), runs r33 and r37 |
 | tile power, workload at TT | - | 49.8 mW | tile sign-off `power`, runs r33 and r37 |
 | tile DRC and LVS | clean | clean (DRC on the windows sign-off draws) | tile sign-off `drc`, `lvs`, runs r33 and r37 |
-| SLVT share | at most 25% of cells | 0.3% tile (routed, run r31), 2.7% of the cluster's 24,906 cell instances, tiles excluded (run r39, after the ECO's swaps; r38: 3.6%) | `scripts/targets/targets.sh` (tile); count of `build/emu_cluster/final.v` (cluster) |
-| cluster detailed route | no marker | 0 markers from the router (49 min on 7 threads with 1,209 band tracks closed; r38: 44 min), 0 in sign-off's router check | run r39; cluster sign-off `routing`, run r39 |
-| far tiles' bus nets off the M6 band, global route | none | 0 of 6,814 on the global route of runs r38 and r39 (r34: 0 of 7,147), 74 over tile column 0 in run r18 | `flow/scripts/band_report.tcl` |
-| cluster setup slack, routed, SS | met | met at SS, TT and FF (0.0 ps on a latch's time borrowing) | cluster sign-off `slack`, run r39 |
-| cluster hold slack, routed | met | +12.9 ps FF, +20.4 ps TT, +31.1 ps SS | cluster sign-off `slack`, run r39 |
-| cluster slew | at most 320 ps | **467.4 ps** worst, **12** pins over at SS, 9 at TT, 8 at FF, 11 of them over tile column 0 (r38: 13; r36: 14; r34: 17; r32: 97) | cluster sign-off `electrical`, run r39 |
-| cluster port registers, skew to the mean | 50 ps | 27.1 ps worst corner, lockup latches included; clock slew 42.4 ps at TT (r34: 61.2 ps) | cluster sign-off `clocks`, run r39 |
-| port registers of both levels, skew to the mean | 50 ps (5% of the period) | 37.6 ps SS, 21.8 ps FF (r34: 69.8 ps SS) | `scripts/timing/flat_timing.sh`, runs r39 and r37 |
-| cluster static IR drop | 2.0% | 1.46% worst rail (r18: 2.67%) | cluster sign-off `ir`, run r39 |
-| cluster power, workload at TT | - | 403.6 mW (the eight tiles and the column) | cluster sign-off `power`, run r39 |
-| cluster LVS | clean | clean | cluster sign-off `lvs`, run r39 |
-| cluster DRC | clean | clean on the windows that sign-off draws | cluster sign-off `drc`, run r39 |
-| flat timing, both levels, func | met at SS and FF | setup met; hold +21.7 ps SS, +7.4 ps FF (r38: +29.1 ps SS; r34: -32.1 ps SS) | `scripts/timing/flat_timing.sh`, runs r39 and r37 |
-| flat timing, shift | met at SS and FF | setup met; hold +36.4 ps SS, +12.7 ps FF; scan_en free +21.7 ps SS, +7.4 ps FF | `scripts/timing/flat_timing.sh`, runs r39 and r37 |
-| scan chains flushed | every chain | 4 chains on the routed tile, 8 chains through the routed cluster with every tile and the column, and capture through all 8 (runs r37, r39) | `scripts/scan/scan_shift.sh`, `scripts/scan/scan_capture.sh` |
+| SLVT share | at most 25% of cells | 0.3% tile (routed, run r31), 2.8% of the cluster's 24,824 cell instances, tiles excluded (run r43, 703 after the ECO's swaps; r39: 2.7%) | `scripts/targets/targets.sh` (tile); count of `build/emu_cluster/final.v` (cluster) |
+| cluster detailed route | no marker | 0 markers from the router (61 min on 7 threads with 1,207 band tracks closed; r39: 49 min), 0 in sign-off's router check | run r41; cluster sign-off `routing`, run r43 |
+| far tiles' bus nets off the M6 band, global route | none | 0 of 6,842 on the global route of run r41 (r39: 0 of 6,814), 74 over tile column 0 in run r18; no bus moved more than 5.0 um along the band over tile column 0 (r39: 37.3 um) | `flow/scripts/band_report.tcl` |
+| cluster setup slack, routed, SS | met | met at SS, TT and FF (0.0 ps at SS on a latch's time borrowing; r41: -3.7 ps before the ECO's new target) | cluster sign-off `slack`, run r43 |
+| cluster hold slack, routed | met | +14.0 ps FF, +24.0 ps TT, +36.1 ps SS | cluster sign-off `slack`, run r43 |
+| cluster slew | at most 320 ps | **437.5 ps** worst, **3** pins over at SS, 2 at TT, 2 at FF, all over tile column 0 (r39: 12; r38: 13; r34: 17; r32: 97) | cluster sign-off `electrical`, run r43 |
+| cluster port registers, skew to the mean | 50 ps | met (clocks check passes; figure not extracted) | cluster sign-off `clocks`, run r43 |
+| port registers of both levels, skew to the mean | 50 ps (5% of the period) | 38.4 ps SS, 21.2 ps FF (r39: 37.6 ps SS; r34: 69.8 ps SS) | `scripts/timing/flat_timing.sh`, runs r43 and r37 |
+| cluster static IR drop | 2.0% | passes, but without the tiles' power (no tile run in r43's build folder); r39: 1.46% | cluster sign-off `ir`, run r43 |
+| cluster power, workload at TT | - | 4.9 mW, the column only (no tile run in r43's build folder); r39: 403.6 mW | cluster sign-off `power`, run r43 |
+| cluster LVS | clean | clean | cluster sign-off `lvs`, run r43 |
+| cluster DRC | clean | clean on the windows that sign-off draws | cluster sign-off `drc`, run r43 |
+| flat timing, both levels, func | met at SS and FF | setup met; hold +28.2 ps SS, +7.4 ps FF (r39: +21.7 ps SS; r34: -32.1 ps SS) | `scripts/timing/flat_timing.sh`, runs r43 and r37 |
+| flat timing, shift | met at SS and FF | setup met; hold +33.5 ps SS, +12.7 ps FF; scan_en free +28.2 ps SS, +7.4 ps FF | `scripts/timing/flat_timing.sh`, runs r43 and r37 |
+| scan chains flushed | every chain | 4 chains on the routed tile, 8 chains through the routed cluster with every tile and the column, and capture through all 8 (runs r37, r43) | `scripts/scan/scan_shift.sh`, `scripts/scan/scan_capture.sh` |
 | bench coverage, lines and branches | 90% | 100% / 100% | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `signoff --only mutants` (tile run r27's bench) |
 
@@ -74,31 +77,32 @@ views and are estimates.
 
 The tile is **signed off**: `SIGNOFF PASS` in a whole `--record` run
 (28 checks) on run r37, rebuilt by `make signoff` in a clean checkout,
-as on runs r27, r31 and r33 before it. The cluster, and so the design, is
-**not signed off**: run r39's whole `--record` run gives `SIGNOFF OPEN`,
-with 28 checks passing (slack, clocks, drc, lvs, routing, ir and levels
-among them) and electrical open under its pending row: 12 pins over the
-320 ps slew limit at SS, worst 467.4 ps, each at the end of a long M6
-segment in a tile's band, 11 of them over tile column 0
-(`runs/r39_cluster_signoff_excerpt.txt`). Every one of the project's 22
-layout checks passes on r37 and r39 (`runs/r39_layout_checks.txt`), flat
+and passed again in the checkout of run r40 at commit `523a81a`. The
+cluster, and so the design, is **not signed off**: run r43's whole
+`--record` run gives `SIGNOFF FAIL`: 27 checks pass, levels fails because r43's copied build folder held no tile sign-off run (so power and IR also leave out the tiles), and electrical is open under its
+pending row: 3 pins over the 320 ps slew limit at SS, worst 437.5 ps, all
+at far bus repeaters at the end of their crossing of tile column 0
+(`runs/r43_cluster_signoff_excerpt.txt`). Every one of the project's 22
+layout checks passes on r37 and r43 (`runs/r43_layout_checks.txt`), flat
 timing across both levels among them, met at SS and FF in both modes
-with the cross-level port-register skew within 50 ps. `make handoff`
-wrote and read back all 24 views of r37 and r39, the early copies of both
-levels' Liberty models among them. The release run and
-`signoff run --release` have not been run, since the cluster does not
-pass.
+with the cross-level port-register skew within 50 ps. `make handoff` last
+wrote and read back its 24 views on r37 and r39, not on r43. The release
+run and `signoff run --release` have not been run, since the cluster does
+not pass.
 
-Run r39 (`runs/r39_band_spacing.rst`) found the cause of the slew misses
-in the band's packing. A segment's slew follows its two neighbour tracks,
-which hold about 46 of its 53 fF: 298 ps on average at SS with both used,
-218 ps with one. With every third band track closed over tile columns 1
-and 2 for the detailed route, the segments there with both neighbours
-fell from 214 to 10. Over tile column 0, where 634 nets a row share 899
-tracks, nothing was closed, and 11 misses remain there: six detours made
-by the routers, the three hop-4 scan wires, the scan enable's repeater
-net and one straight segment at 326 ps. The change was read before its
-run (design review, section 5).
+Runs r40 to r43 (`runs/r40_r43_scan_tracks.rst`) took the slew misses
+from 12 to 3. Six of r39's misses came from the scan nets that cross the
+tiles, which had no band track: the global route took the hop 4 nets into
+the band's lowest rows over the far buses' tracks and moved four buses up
+to 37 um along the band. The scan nets now stand on band tracks of their
+own in the buses' order, with their repeaters in the channels, and the
+tile crossings are kept from timing repair, which had put a BUFx2 hold
+buffer ahead of one. Of the three misses left over tile column 0, one is a
+straight segment with both neighbours (322.5 ps) and one (437.5 ps) a
+crossing that the detailed route made as a sawtooth of 48 M7 hops, for a
+cause not found. Closing band tracks over tile column 0 as well (r42)
+stopped the detailed route at 13,121 violations after two iterations. The
+changes were read before their runs (design review, sections 5 and 6).
 
 The closure of r36 and r38 (`runs/r36_cluster_early_views.rst`,
 `runs/r37_r38_signoff_chain.rst`) came from these changes:
@@ -160,16 +164,19 @@ The changes since r18, each at its cause:
   grid for the next rebuild (`runs/r18_cluster_ir_trials.rst`).
 
 Open weaknesses, also listed in `signoff/pending`, the design review
-(sections 3 to 5) and the runs:
+(sections 3 to 6) and the runs:
 
-* The cluster's slew misses (12 in r39) lie at the ends of long M6
-  segments in the band, 11 over tile column 0. Three detours there are the
-  global route's moves within the band, the same in r38 and r39, and three
-  are M7 loops of the detailed route. The band over tile column 0 has no
-  spare track for closures, M6 allows no wider wire below 0.16 um, and the
-  repeaters can stand only in the 12 um channels. Holding those nets in
-  their gcell rows, tracks of their own for the scan hops, and fewer tile
-  straps in the band (a tile change) were not tried.
+* The cluster's slew misses (3 in r43) lie over tile column 0, where 639
+  nets a row share 899 tracks and a straight segment with both neighbours
+  reads 297.5 ps on average at SS. That band has no spare track for
+  closures (r42), M6 allows no wider wire below 0.16 um, and the repeaters
+  can stand only in the 12 um channels. The sawtooth route of tile 7's
+  `net_in_data[0]` (r40 and r41 alike) is not explained. Fewer tile straps
+  in the band (a tile change) was not tried.
+* The setup gate at the cluster's global route read -56.5 ps in r41
+  against its -60 ps limit, and the ECO's setup target rests on one
+  path's gap between the flow's timing and sign-off's (16.8 ps on rst_n
+  into the slave, r41).
 * The column's balance on the mean of its SS and FF errors leaves about
   20 ps either way at the tree, late at SS; after routing the flat
   cross-level skew reads 37.5 ps at SS against 50. No stage measures TT
@@ -187,15 +194,19 @@ Open weaknesses, also listed in `signoff/pending`, the design review
   SLVT in place; it adds no cell, so it cannot mend a wire-limited slew.
 * The chain: `make signoff` ran in a clean checkout from commit
   `ce5352c`, stopped twice at the cluster's global-route gate, and was run
-  again after each fix (commits `195f64a`, `32a7e03`); that invocation
-  rebuilt the cluster from placement (r38). The tile's part took 2 h 56 min
-  and the cluster's 2 h 00 min (`runs/r37_r38_signoff_chain.rst`). Run r39
-  is a further invocation in the same checkout, which rebuilt the cluster
-  from its global route in 2 h 01 min. One uninterrupted chain from a
-  clean checkout at commit `1e18e92` or later has not been run; its wall
-  time is estimated at about 4 h 50 min. The comments of `band_spacing.tcl`
-  changed after r39, so a rebuild at the head commit routes the cluster
-  again from its global route.
+  again after each fix; the tile's part took 2 h 56 min and the cluster's
+  2 h 00 min (`runs/r37_r38_signoff_chain.rst`). Run r39 was a further
+  invocation that rebuilt the cluster from its global route (2 h 01 min).
+  Runs r41 and r43 were built in copies of that build folder, r41 from
+  placement (about 2 h 40 min to the end of its detailed route, one
+  detailed route lost to the machine's memory and run again) and r43 from
+  r41's routed database. One uninterrupted chain from a clean checkout at
+  the head commit has not been run; its wall time is estimated at about
+  5 h.
+* Sign-off runs of the cluster take up to about 15 GB, and the machine's
+  47 GB do not hold two of them beside a detailed route: r41's first
+  detailed route and r43's first sign-off run were stopped by the kernel
+  for memory, and both were run again alone.
 * Three of r39's trial global routes were started in one build folder
   before the one ahead had ended, and wrote each other's reports; their
   figures are not used, and the trial that decided against closures at
@@ -229,8 +240,8 @@ Open weaknesses, also listed in `signoff/pending`, the design review
 * The project's own vectorless IR script is retired: it repeated a check
   that sign-off makes. Static IR drop is judged by sign-off's ir check at
   each level, which holds the split (tile 1.0%, cluster 2.0%).
-* The project's own layout checks ran whole on runs r37 and r39
-  (`runs/r39_layout_checks.txt`): all 22 pass, each bad input failing for
+* The project's own layout checks ran whole on runs r37 and r43
+  (`runs/r43_layout_checks.txt`): all 22 pass, each bad input failing for
   its own cause. `make band-neighbours` is a report, not one of them; its
   bad input (`-b`) fails.
 * The cluster's DRC was judged on the windows that sign-off draws (656
