@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 27000
 
 [limits]
 ir_drop_pct = 1.0
