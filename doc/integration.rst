@@ -54,10 +54,10 @@ checks pass.
 folder held no tile sign-off run, which also leaves the tiles out of its
 power and IR figures.
 
-Runs r37 and r43 are the latest. Section 9.2 gives their figures, and
-section 3 those of r38. Run r43 rebuilt the cluster from its placement
-with the same clock flow, and section 3 was not measured again on it;
-the other sections keep the figures of the runs they name.
+Runs r37 and r43 are the latest. Sections 5.2, 7.2 and 9.2 give their
+figures, and section 3 those of r38. Run r43 rebuilt the cluster from its
+placement with the same clock flow, and section 3 was not measured again
+on it; the other sections keep the figures of the runs they name.
 
 Figures marked (e) are estimates (section 9.1). Figures that are not met
 today are collected in section 9.2 and those not measured yet in 9.3.
@@ -167,7 +167,8 @@ sampled by the column's reset register and clears the AHB address-phase
 registers directly (datasheet section 4.1). The project's four-state reset
 simulation holds ``rst_n`` low for six cycles and accepts no fewer than
 four, so the chip must hold it low for at least four ``clk`` cycles after
-power-up. No output is defined before the first edge with ``rst_n`` low.
+power-up. Later resets may be one cycle long. No output is defined
+before the first edge with ``rst_n`` low.
 
 The release is listed below, where R is the first edge that samples
 ``rst_n`` high (``reset_distribution`` and ``tile_control`` in the RTL).
@@ -209,27 +210,27 @@ every port but ``clk``        shift  10.0 ns     2.0          2.0
 5.2 Slack at the ports
 ----------------------
 
-The worst slack of each kind in ``func``, ports included, is listed below
-in ps (run r34, sign-off's slack check). The tiles are timed through
-their views (e).
+Sign-off's slack check times every path of both modes, ports included,
+with the budgets of section 5.1, and sees the tiles through their views
+(e). In run r43 it passes at every corner with the worst slacks listed
+below in ps.
 
-===================  ==========  ==========  ==========
-Check                SS          TT          FF
-===================  ==========  ==========  ==========
-setup                0.0 (1)     0.0 (1)     0.0 (1)
-output setup         +287.2      +381.8      +421.9
-hold                 +5.0        +18.6       +7.0
-output hold          +107.2      +67.2       +42.5
-===================  ==========  ==========  ==========
+======  ==========  ==========
+Corner  Setup       Hold
+======  ==========  ==========
+SS      0.0 (1)     +36.1
+TT      met         +24.0
+FF      met         +14.0
+======  ==========  ==========
 
-(1) A lockup latch's time borrowing. Every other setup path has slack
-left.
+(1) A lockup latch's time borrowing.
 
-The worst hold at SS is from tile 0's ``net_out_data`` into its station,
-and at TT and FF from ``ahb_haddr`` into the AHB-Lite slave. The chip can
-rely on 0 ps of hold at the AHB-Lite inputs, with 7.0 ps to spare at FF.
-Flat timing across both levels reads the tile-to-station hold lower
-(section 9.2).
+The chip can rely on the budget's minimum input delay of 0 ps at the
+AHB-Lite inputs, with which run r43 meets hold at every corner. The slack
+of each port group on its own is not measured on this layout, so the
+hold margin that the AHB-Lite inputs keep beyond that is not known. Flat
+timing across both levels reads hold lower, +28.2 ps at SS and +7.4 ps at
+FF (run r43 flat), and is the check on paths through the tiles.
 
 5.3 AHB-Lite and link
 ---------------------
@@ -317,11 +318,11 @@ again for the shift, because its tree needs more than one 1.0 GHz cycle
 to reach every scan flop. The project's capture simulation checks this
 rule and fails on a capture 1 ns after ``scan_en`` falls.
 
-In ``shift`` sign-off reads +2,692.1 ps of setup and +5.0 ps of hold at
-SS (run r34). Flat timing in ``shift`` reads -7.7 ps of hold at SS and
-+12.7 ps at FF, and with ``scan_en`` free -32.1 ps at SS and +7.4 ps at
-FF (run r34 flat). The hold misses at SS are not met. The shift
-simulation passes through all 8 chains of run r34's routed cluster with
+In ``shift`` sign-off's slack check meets setup and hold at every corner
+(run r43). Flat timing in ``shift`` reads +2,660.1 ps of setup and
++33.5 ps of hold at SS and +12.7 ps of hold at FF, and with ``scan_en``
+free +28.2 ps of hold at SS and +7.4 ps at FF (run r43 flat). The shift
+simulation passes through all 8 chains of run r43's routed cluster with
 every tile, and the capture simulation passes on all 8 chains.
 
 8. Power
@@ -349,11 +350,12 @@ The supply pins are the M9 straps, 34 for each rail along the full
 height at a 25 um pitch. Their left edges are at x = 6.6 + 25k um for
 ``VDD`` and x = 4.2 + 25k um for ``VSS`` (k = 0 to 33). Sign-off's ir
 check feeds each rail over all 34 of its pin shapes along their whole
-length, as ideal supplies, and takes each tile's current in at one node,
-on the M6 strap nearest the tile's centre. The drop at that node depends
-on the nearest M7 strap and the joins above it, hence the pitches of M7
-and M8. The chip must join every strap of both rails from above along its
-whole length, which is the feed that the figures of section 8.2 assume.
+length, as ideal supplies, and feeds each tile's current into the middle
+of every M6 supply strap of the tile. The drop there follows the distance
+from the tile's middle to the nearest M7 strap of its rail and the joins
+above it, hence the pitches of M7 and M8. The chip must join every strap
+of both rails from above along its whole length, which is the feed that
+the figures of section 8.2 assume.
 The drop with fewer or shorter feeds is not measured.
 
 8.2 IR drop
@@ -392,33 +394,41 @@ own, and the cluster sees each tile only through its abstract and timing
 views. Four kinds of figure rest on these and are estimates. Power and IR
 drop of both levels (runs r33 and r34) count the memories at 1.6 and
 0.9 mW a macro, not from the models, and the cluster's ir check takes
-each tile as one instance of 50.6 mW drawn at one node (section 8.1).
+each tile as one instance with the power of the tile's own run, fed into
+the middle of every M6 supply strap of the tile (section 8.1).
 The tile's slack on paths through the memories (run r24) uses their
 typical-only views with a 10% derate.
-The cluster's slack, port slack included (run r34), sees the tiles
+The cluster's slack, port slack included (run r43), sees the tiles
 through their timing views, and flat timing is the check on it. The
-cluster's LVS and routing checks (run r34) trace the tiles to their pins
+cluster's LVS and routing checks (run r43) trace the tiles to their pins
 only. No port path of either level touches a memory.
 
 9.2 Not met today
 -----------------
 
-The figure below is not met in the cluster's last routed layout, run r43,
-with the figures of run r39 for comparison.
+The figures below are not met in the cluster's last routed layout, run
+r43, whose whole sign-off run ends SIGNOFF FAIL with 27 checks passing.
+The figures of run r39 are given for comparison.
 
 ============  ===============================================================  ===============================  ======
 Check         Figure (run r43)                                                 Run r39                          Limit
 ============  ===============================================================  ===============================  ======
 electrical    3 pins over the slew limit (SS), worst 437.5 ps, far bus         12 pins, worst 467.4 ps          320 ps
               repeaters at the end of their crossing of tile column 0
+levels        fails, since no run of the tile had judged the GDS in r43's      passes                           pass
+              build folder
 ============  ===============================================================  ===============================  ======
 
-Setup and hold at SS, TT and FF, the port register skew (clocks check), clock
-slew, ir (without the tiles' power), routing, lvs, drc (on the windows that sign-off draws)
-and the levels check are met in run r43, and so are flat hold (+28.2 ps
-at SS, +7.4 ps at FF) and the cross-level skew (38.4 ps at SS) in run r43
-flat. r34 also missed the port register skew (61.2 ps), flat hold
-(-32.1 ps) and the cross-level skew (69.8 ps).
+With no tile run in its build folder, r43's power and ir checks leave out
+the eight tiles, so its power (4.9 mW, the column only) and IR figures
+are not valid. The last figures with the tiles are run r39's, 1.46% of
+IR drop and 403.6 mW.
+
+Setup and hold at SS, TT and FF (section 5.2), the port register skew
+(clocks check), clock slew, routing, lvs and drc (on the windows that
+sign-off draws) are met in run r43. Flat timing is met in both modes in
+run r43 flat (sections 5.2 and 7.2), with a cross-level skew of 38.4 ps
+at SS.
 
 9.3 Not measured yet
 --------------------
@@ -428,4 +438,5 @@ No figure exists yet for the following.
 * Any chip-level timing of the link or the AHB-Lite bus. The cluster's
   abstract, timing views and their early copies are written by ``make
   handoff`` (runs r37 and r39), and no chip timing has read them.
+* IR drop and power of run r43's layout with the tiles' current.
 * IR drop with any feed other than every M9 strap along its length.

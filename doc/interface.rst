@@ -128,20 +128,20 @@ cycles with no further wait state.
 The registers are listed below. Access W is write-only, R read-only and
 RW read and write.
 
-=========  ===============  ======  ===========  ========================================================
+=========  ===============  ======  ===========  ===========================================================================
 Address    Register         Access  Reset value  Description
-=========  ===============  ======  ===========  ========================================================
-0x20000    CONTROL          W                    run control commands (table below)
+=========  ===============  ======  ===========  ===========================================================================
+0x20000    CONTROL          W                    run control commands (table below), reads return 0
 0x20004    STATUS           R       0x00         run and load status (table below)
 0x20008    SCHEDULE_LAST    RW      63           [5:0] N-1, the last step of the schedule
 0x2000C    TILE_ENABLE      RW      0xFF         [7:0] bit ``t`` drives ``ctl_enable`` of tile ``t``
 0x20010    LINK_SELECT      RW      0            [2:0] tile whose output bits leave on ``link_out``
-0x20014    START_AT         RW                   [31:0] timebase count of a timed start, a write arms it
-0x20018    STOP_AT          RW                   [31:0] timebase count of a timed stop, a write arms it
+0x20014    START_AT         RW      0            [31:0] timebase count of a timed start, a write arms it
+0x20018    STOP_AT          RW      0            [31:0] timebase count of a timed stop, a write arms it
 0x2001C    TIMEBASE         R       0            [31:0] free-running count of ``clk`` edges
 0x20020    CYCLE_COUNT      R       0            [31:0] emulated cycles begun since reset or CLEAR
-0x20024    STEP             R       0            [5:0] next step to issue, 0 while stopped
-=========  ===============  ======  ===========  ========================================================
+0x20024    STEP             R       0            [5:0] next step to issue, 0 while stopped and from the last issue of a stop tail
+=========  ===============  ======  ===========  ===========================================================================
 
 The CONTROL bits act on the write that sets them. They are listed below.
 
@@ -157,15 +157,15 @@ Bit    Name           Action
 
 The STATUS bits are listed below.
 
-=====  ==============  ======================================================================
+=====  ==============  ==================================================================================
 Bit    Name            Meaning
-=====  ==============  ======================================================================
+=====  ==============  ==================================================================================
 0      RUNNING         1 from the first ``ctl_run = 1`` to the last advance edge of the run
 1      START_PENDING   a start, from CONTROL or START_AT, is waiting
-2      STOP_PENDING    a stop is waiting
+2      STOP_PENDING    a stop is waiting or under way, until the edge that registers ``ctl_run = 0``
 3      LOAD_BUSY       the packetizers are not ready (section 4)
 4      TIMING_ERROR    a timed start was cancelled or a timed count was not ahead when written
-=====  ==============  ======================================================================
+=====  ==============  ==================================================================================
 
 A start issues steps 0 to N-1 and repeats them without a gap. A stop always
 takes effect at the end of an emulated cycle, and a restart continues the
@@ -181,7 +181,7 @@ count. A START_AT or STOP_AT count is ahead of TIMEBASE when
 ``(count - TIMEBASE) mod 2^32`` is between 1 and 2^31 - 1 at the write. The
 count is checked at the edge after the write, and in the cycle between
 STATUS shows START_PENDING (or STOP_PENDING) for it. A read of TIMEBASE
-returns the count that the edge ending its data phase leaves.
+returns the count held in the last cycle of its data phase.
 
 CYCLE_COUNT counts the issues of step N-1 outside the stop tail (Eight-Tile
 LUT Emulation Cluster, section 4.3), so it is the number of emulated cycles
@@ -296,6 +296,11 @@ outcome in each case is listed below.
      - The start is cancelled and TIMING_ERROR is set.
    * - START while running, STOP while stopped
      - START is ignored. STOP while stopped only cancels a pending start.
+   * - STOP, written or timed, during a stop tail or while RUNNING stays 1
+       after ``ctl_run`` fell
+     - No effect, except that it cancels a pending start.
+   * - START and STOP in one CONTROL write
+     - The STOP cancels the START, so a stopped cluster does not start.
    * - Timed stop that matches while stopped
      - No effect, except that it cancels a pending start.
    * - STOP, written or timed, while a start is pending
@@ -303,7 +308,11 @@ outcome in each case is listed below.
        START_AT, also by a timed stop that matches while stopped.
    * - STOP, written or timed, at the edge at which a start registers the
        first ``ctl_run = 1``
-     - The run starts and stops at the end of its first emulated cycle.
+     - The run starts and stops at the end of its first emulated cycle
+       (with N = 1, at the end of its second, since the start edge issues
+       step N-1).
+   * - ERROR_CLEAR at the edge at which TIMING_ERROR is set
+     - TIMING_ERROR stays set.
    * - Beats of one word in any order
      - The order is free. The word is written when all eight beats have
        arrived. A beat sent twice before then keeps the later data.
@@ -374,9 +383,11 @@ The outcome of each reset case is listed below.
        registers and TIMEBASE return to their reset values.
    * - ``rst_n`` low during a load
      - The packetizers and the column's partial-word state are reset, and
-       the tiles two cycles later. A packet in flight is cut off, and a
-       word that had not yet been written into its memory is lost and must
-       be sent again in full.
+       the tiles two cycles later. A packet in flight is cut off. A word
+       whose last flit the column registered at or before the first edge
+       with ``rst_n`` low is still written, and any other word that had not
+       yet been written into its memory is lost and must be sent again in
+       full.
    * - ``rst_n`` low during a transfer
      - In the cycle before the first edge with ``rst_n`` low the slave
        still answers the transfer in progress. From that edge on

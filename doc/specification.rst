@@ -339,10 +339,12 @@ that ends the write's data phase, against TIMEBASE at that edge, so the
 write data needs no path to the check within its cycle. In the cycle
 between, STATUS shows START_PENDING (or STOP_PENDING) for the count being
 checked, and TIMING_ERROR is set at the checking edge. A count one ahead
-of TIMEBASE at the write matches at the checking edge and acts there.
+of TIMEBASE at the write matches at the checking edge and acts there. A
+write disarms the register's earlier count, whether or not the new count
+is ahead.
 
 A read of TIMEBASE returns the count held in the last cycle of its data
-phase, which is the count that the edge ending the data phase leaves.
+phase.
 
 CONTROL.START starts as soon as the packetizers are ready. The first
 ``ctl_run = 1`` is registered at the first edge, after the edge that ends
@@ -351,7 +353,8 @@ STOP, written or timed, also cancels a pending start of either kind. A
 timed stop that matches while the cluster is stopped has no effect other
 than that. A STOP, written or timed, that comes at the edge at which a
 start registers the first ``ctl_run = 1`` lets the run start and stops it
-at the end of its first emulated cycle.
+at the end of its first emulated cycle (with N = 1, at the end of its
+second, since the start edge issues step N-1).
 
 STATUS.RUNNING is 1 from the edge that registers the first
 ``ctl_run = 1`` to the edge after the one that registers ``ctl_run = 0``,
@@ -359,9 +362,10 @@ which is the last advance edge of the run. START while RUNNING is 1 is
 ignored, and a timed start that matches while RUNNING is 1 is cancelled
 with TIMING_ERROR, so a new run cannot begin before the tiles have seen
 ``ctl_run`` low. STEP is the step counter. It reads the next step to
-issue, and 0 while stopped. CYCLE_COUNT counts the issues of step N-1
-that begin an emulated cycle, that is all of them except those of the
-stop tail, which are issues of step N-1 only when N is 1 or 2.
+issue, and 0 while stopped and from the last issue of a stop tail.
+CYCLE_COUNT counts the issues of step N-1 that begin an emulated cycle,
+that is all of them except those of the stop tail, which are issues of
+step N-1 only when N is 1 or 2.
 
 The packetizers are ready when every holding register is empty and every
 channel has sent no flit for three cycles. STATUS.LOAD_BUSY is the inverse
@@ -406,8 +410,8 @@ Offset   Register         Acc.  Fields
 0x08     SCHEDULE_LAST    RW    [5:0] N-1, reset 63
 0x0C     TILE_ENABLE      RW    [7:0], reset 0xFF
 0x10     LINK_SELECT      RW    [2:0], reset 0
-0x14     START_AT         RW    [31:0], write arms a timed start
-0x18     STOP_AT          RW    [31:0], write arms a timed stop
+0x14     START_AT         RW    [31:0], reset 0, write arms a timed start
+0x18     STOP_AT          RW    [31:0], reset 0, write arms a timed stop
 0x1C     TIMEBASE         R     [31:0]
 0x20     CYCLE_COUNT      R     [31:0], step N-1 issues since reset or CLEAR
 0x24     STEP             R     [5:0], next step to issue
@@ -525,6 +529,12 @@ which fits 2,048 bits for L up to 33. The range accepted for the design is
 24 to 40, so with these memories L can be 24 to 32. The throughput target
 of 32 LUT evaluations per tile per cycle needs every one of 32 units in
 every step, so L stays at 32.
+
+For L below 32 the fields of section 2.2 keep their order and follow each
+other from bit 0 (operand selects from bit 16L, output selects from bit
+44L). ``lut_q`` is zero-extended to 32 bits in the pool and in the
+net-state word, so every select code keeps its meaning and the bits of
+units L to 31 read 0.
 
 The first synthesis (ORFS, slow corner, LVT, hierarchy kept) gave the
 tile 58% more cells than the figure set at the architecture stage. The
@@ -813,10 +823,10 @@ supply pins are its M9 straps, 34 for each rail over the full height.
 Sign-off's ir check feeds each rail over its 34 M9 straps along their
 whole length, and the cluster's IR figures hold for that feed only. The
 chip must therefore feed every M9 strap of both rails from above along
-its whole length. The check takes each tile's current in at one node, on
-the M6 strap nearest the tile's centre, so the drop there depends on the
-nearest M7 strap and the joins above it. This is why M7 is at 5.4 um and
-M8 at 12.5 um.
+its whole length. The check feeds each tile's current into the middle of
+every M6 supply strap of the tile, so the drop follows the distance from
+the tile's middle to the nearest M7 strap of its rail and the joins above
+it. This is why M7 is at 5.4 um and M8 at 12.5 um.
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because the tile's drop adds to the cluster's. The tile's own run is held

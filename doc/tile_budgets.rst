@@ -102,13 +102,18 @@ port registers is listed below (run r24, sign-off's clocks check).
 Insertion is the mean arrival from the ``clk`` pin, and skew is the
 largest distance of one port register from that mean.
 
-======  ==============  ==========  ==========
-Corner  Insertion (ps)  Skew (ps)   Limit (ps)
-======  ==============  ==========  ==========
-SS      356.5           23.2        50
-TT      272.3           18.1        50
-FF      224.7           14.4        50
-======  ==============  ==========  ==========
+======  ==============  ==========
+Corner  Insertion (ps)  Skew (ps)
+======  ==============  ==========
+SS      356.5           23.2
+TT      272.3           18.1
+FF      224.7           14.4
+======  ==============  ==========
+
+Every port register must lie within 30 ps of the mean. The project's
+port-skew target checks this at SS and FF among the layout checks
+(14.4 ps at FF on run r37's tile), while sign-off's clocks check holds
+the registers only to its own window of 5% of the period (50 ps).
 
 The register farthest from the mean is ``config_loader/cfg_data_q[7]``
 (333.3 ps at SS). The worst clock slew is 48.9 ps at TT against 60 ps.

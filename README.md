@@ -146,8 +146,9 @@ The changes since r18, each at its cause:
   tree.
 * AHB-Lite outputs (r18: -13.8 ps output setup). `ahb_hreadyout`,
   `ahb_hresp` and `ahb_hrdata` come from flops, at the cost of one wait
-  state on configuration writes, SCHEDULE_LAST and TILE_ENABLE writes and
-  reads of listed registers (`runs/r26_ahb_registered_outputs.rst`).
+  state on configuration writes, CONTROL, SCHEDULE_LAST and TILE_ENABLE
+  writes and reads of listed registers
+  (`runs/r26_ahb_registered_outputs.rst`).
   The bench, coverage and mutants pass on the new vectors, and the tile
   was signed off again with them (r27).
 * Hold (r18: -23.9 ps at SS). The flow's finish timed 19,568 drivers
