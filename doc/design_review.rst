@@ -290,9 +290,9 @@ settle it.
      - The power grid of run r26 (M7 at 5.4 um, M8 at 12.5 um) has no IR
        figure of its own. With M7 at 5.4 um alone, sign-off's ir check
        read 1.99% on run r18's layout, about 0.01 points inside the 2.0%
-       limit. The check takes each tile's current in at one node near the
-       tile's centre, so the figure follows that node's distance from the
-       nearest M7 pair, and the tile pitch of 198.72 um (36.8 strap
+       limit. The check feeds each tile's current into the middle of every
+       M6 supply strap of the tile, so the figure follows those points'
+       distance from the nearest M7 pair, and the tile pitch of 198.72 um (36.8 strap
        pitches) puts the four tile columns at four different offsets from
        it.
      - moderate

@@ -418,8 +418,8 @@ Offset   Register         Acc.  Fields
 =======  ===============  ====  =========================================================
 
 Writes to SCHEDULE_LAST and TILE_ENABLE get ERROR while running or with a
-start pending. START while running is ignored. STOP while stopped is
-ignored. ERROR_CLEAR clears TIMING_ERROR. LINK_SELECT may be written at
+start pending. START while running is ignored. STOP while stopped only
+cancels a pending start. ERROR_CLEAR clears TIMING_ERROR. LINK_SELECT may be written at
 any time and acts at the link pick register's next advance edge.
 A read of a listed register returns what the register holds in the
 read's wait state, except TIMEBASE (section 4.3). ``ahb_hrdata`` is 0 in

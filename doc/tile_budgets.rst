@@ -211,15 +211,11 @@ latches, which borrow time.
 
 .. include:: tile_margins_table.rst
 
-Setup holds in every position. Hold at SS is not met in run r34 on the
-functional buses of the positions next to the column (tiles 0 and 4), and
-on the scan buses of tiles 2 and 5 (``scan_out`` into the next lockup
-latch, also timed in ``func``). The column's tree of run r34 was balanced to the global-routed tile's views,
-whose insertion is 42 ps over the routed tile's at SS, so its stations
-are clocked late against the tiles' port registers (634 to 678 ps at SS,
-against 720 to 768 ps for the column's registers). Run r32, balanced to
-the routed tile's views, met hold at SS by +1.1 ps across the same
-crossings. The set of section 2 keeps no hold reserve for the derate
+Setup and hold are met in every position in run r43, at SS and FF. The
+column's tree must be balanced to the routed tile's views. Run r34's was
+balanced to the global-routed tile's views, whose insertion is 42 ps over
+the routed tile's at SS, and missed hold at SS on the functional buses of
+tiles 0 and 4 and on the scan buses of tiles 2 and 5. The set of section 2 keeps no hold reserve for the derate
 between the levels, so the column's balance carries that margin alone.
 
 7. Estimates and open figures
@@ -235,7 +231,7 @@ estimates.
 * The tile's power (50.6 mW at TT with the workload) and IR drop (run
   r24), which count the memories at 1.6 and 0.9 mW a macro, not from the
   models.
-* The cluster's slack on the tile's buses (run r34), which sees the tile
+* The cluster's slack on the tile's buses (run r43), which sees the tile
   only through its timing views.
 
 No figure exists for any position at TT, since flat timing runs SS and FF

@@ -15,9 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # those layers. M7 crosses the tiles and picks up their M6 straps. M8 and M9
 # carry power only, with the supply pins on M9.
 #
-# Sign-off's ir check takes each tile's current in at one node, on the M6
-# strap nearest the tile's centre, so the drop there follows the distance to
-# the nearest M7 strap and the joins above it. At 10.8 um M7 and 25 um M8,
+# Sign-off's ir check feeds each tile's current into the middle of every M6
+# supply strap of the tile, so the drop there follows the distance to the
+# nearest M7 strap and the joins above it. At 10.8 um M7 and 25 um M8,
 # run r18 read 2.67% against 2.0%; with M7 at 5.4 um on r18's layout, 1.99%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
