@@ -214,6 +214,41 @@ proc insert_bus_repeaters {cell near_cell} {
   set row_height [$row_height getHeight]
   set core_y     [[$block getCoreArea] yMin]
   set slots      [dict create]
+
+  # Taps by row. In channel 0 the rows run on from the column, and its tap
+  # column at x = 49.9 um stands in the first slot of every other row: the
+  # legalizer then moved 702 repeaters of channel 0 up to three rows off
+  # their tracks (run r44's placement), so a slot that holds a tap is
+  # passed over.
+  set taps [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend taps [expr {int(floor(double([$box yMin] - $core_y) / $row_height))}] [list [$box xMin] [$box xMax]]
+  }
+  proc slot_place {k row} {
+    upvar slots slots taps taps lefts lefts halo halo end_cap end_cap cell_width cell_width \
+        tile_width tile_width site_width site_width
+    while 1 {
+      set slot [expr {[dict exists $slots $k,$row] ? [dict get $slots $k,$row] : 0}]
+      dict set slots $k,$row [expr {$slot + 1}]
+      if {$k == 0} {
+        set edge [expr {[lindex $lefts 0] - $halo - $end_cap - ($slot + 1) * $cell_width}]
+        set x [expr {int(floor(double($edge) / $site_width)) * $site_width}]
+      } else {
+        set edge [expr {[lindex $lefts [expr {$k - 1}]] + $tile_width + $halo + $end_cap + $slot * $cell_width}]
+        set x [expr {int(ceil(double($edge) / $site_width)) * $site_width}]
+      }
+      set clear 1
+      if {[dict exists $taps $row]} {
+        foreach span [dict get $taps $row] {
+          if {[lindex $span 0] < $x + $cell_width && [lindex $span 1] > $x} { set clear 0; break }
+        }
+      }
+      if {$clear} { return $x }
+    }
+  }
+
   foreach pin [concat $near_pins $assigned] {
     lassign $pin iterm other column y
     set inst [$iterm getInst]
@@ -229,15 +264,7 @@ proc insert_bus_repeaters {cell near_cell} {
       set row [expr {int(floor(double($y - $core_y) / $row_height))}]
       set y [expr {$core_y + $row * $row_height}]
       for {set k 0} {$k <= $column} {incr k} {
-        set slot [expr {[dict exists $slots $k,$row] ? [dict get $slots $k,$row] : 0}]
-        dict set slots $k,$row [expr {$slot + 1}]
-        if {$k == 0} {
-          set edge [expr {[lindex $lefts 0] - $halo - $end_cap - ($slot + 1) * $cell_width}]
-          lappend places [expr {int(floor(double($edge) / $site_width)) * $site_width}]
-        } else {
-          set edge [expr {[lindex $lefts [expr {$k - 1}]] + $tile_width + $halo + $end_cap + $slot * $cell_width}]
-          lappend places [expr {int(ceil(double($edge) / $site_width)) * $site_width}]
-        }
+        lappend places [slot_place $k $row]
       }
     }
     # Channels 0 to column lie between the column and this tile's pins.
@@ -280,15 +307,7 @@ proc insert_bus_repeaters {cell near_cell} {
     set inst [$iterm getInst]
     set load $other
     foreach k [list [expr {$column + 1}] $column] {
-      set slot [expr {[dict exists $slots $k,$row] ? [dict get $slots $k,$row] : 0}]
-      dict set slots $k,$row [expr {$slot + 1}]
-      if {$k == 0} {
-        set edge [expr {[lindex $lefts 0] - $halo - $end_cap - ($slot + 1) * $cell_width}]
-        set x [expr {int(floor(double($edge) / $site_width)) * $site_width}]
-      } else {
-        set edge [expr {[lindex $lefts [expr {$k - 1}]] + $tile_width + $halo + $end_cap + $slot * $cell_width}]
-        set x [expr {int(ceil(double($edge) / $site_width)) * $site_width}]
-      }
+      set x [slot_place $k $row]
       set tag [regsub -all {\W} "[$inst getName]_scan_out_${chain}_[expr {round([ord::dbu_to_microns $x])}]" _]
       insert_buffer -buffer_cell $cell -load_pins [get_pins [$load getName]] \
           -location [list [ord::dbu_to_microns $x] $y] -buffer_name bus_rep_$tag -net_name bus_rep_$tag
