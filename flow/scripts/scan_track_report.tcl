@@ -278,16 +278,31 @@ foreach row_y [lsort -unique -integer [lmap pin $far_pins { lindex $pin 4 }]] {
   set far_counts($row_y) [list $count $tracks]
 }
 
-# Intended places by repeater: x, y, track, channel and slot
+# Intended places by repeater: x, y, track, channel and slot. A slot that
+# holds a well tap is passed over, as in bus_repeaters.tcl.
 set intended [dict create]
 set slots    [dict create]
+proc next_slot {k row} {
+  while 1 {
+    set slot [expr {[dict exists $::slots $k,$row] ? [dict get $::slots $k,$row] : 0}]
+    dict set ::slots $k,$row [expr {$slot + 1}]
+    set x [slot_x $k $slot]
+    set clear 1
+    if {[dict exists $::row_cells $row]} {
+      foreach cell [dict get $::row_cells $row] {
+        lassign $cell x0 x1 inst
+        if {$x0 < $x + $::slot_width && $x1 > $x && [string match TAPCELL* [[$inst getMaster] getName]]} { set clear 0; break }
+      }
+    }
+    if {$clear} { return $slot }
+  }
+}
 set track_labels [dict create]
 foreach pin $assigned {
   lassign $pin iterm key column y row_y repeaters ty
   set row [row_of $ty]
   for {set k 0} {$k <= $column} {incr k} {
-    set slot [expr {[dict exists $slots $k,$row] ? [dict get $slots $k,$row] : 0}]
-    dict set slots $k,$row [expr {$slot + 1}]
+    set slot [next_slot $k $row]
     set repeater [lindex $repeaters [expr {$column - $k}]]
     dict set intended [$repeater getName] [list [slot_x $k $slot] [expr {$core_y + $row * $row_height}] $ty $k $slot]
   }
@@ -309,8 +324,7 @@ foreach hop $hop_pins {
   set row [row_of $ty]
   dict set track_labels $ty "chain $cluster_chain hops 1 to 3"
   foreach k [list [expr {$column + 1}] $column] index {1 0} {
-    set slot [expr {[dict exists $slots $k,$row] ? [dict get $slots $k,$row] : 0}]
-    dict set slots $k,$row [expr {$slot + 1}]
+    set slot [next_slot $k $row]
     dict set intended [[lindex $repeaters $index] getName] \
         [list [slot_x $k $slot] [expr {$core_y + $row * $row_height}] $ty $k $slot]
   }

@@ -43,6 +43,9 @@ views and are estimates.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | LUT evaluations per tile per cycle | 32 | 32 | bench run `workload`; tile sign-off `goals` |
+| cells per tile, synthesized | about 27,000 (size check: at most 40,500, buffers and ties aside) | 42,616, 38,721 without buffers and ties (43% over the planned figure, within the size check) | tile sign-off `size` (chain of run r44) |
+| tile outline | about 176 x 176 um (27,000 cells at 52%) | 187 x 187 um, 13% more area | datasheet, section 9.1 |
+| cluster outline | about 792 x 364 um | 836 x 386 um, 12% more area | datasheet, section 9.2 |
 | cycles per emulated cycle | 64 | 64 | bench run `workload` (RTL) |
 | AHB-Lite configuration load, address order | - | one beat every two cycles (one wait state each) | bench run `workload`: 66,339 cycles in all |
 | network latency, all 80 pairs | one figure, at most 6 | 4 cycles on all 80, on the RTL and on the routed netlists of runs r43 and r37 | `scripts/verify/latency.sh` (RTL; `-f` with the netlists, Icarus) |
