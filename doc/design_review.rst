@@ -1108,5 +1108,10 @@ the closures of section 5 applied there too (run r42), the detailed route
 stood at 13,121 violations after two iterations and was stopped. Shift
 timing is met across both levels in run r43 (hold +33.5 ps at SS and
 +12.7 ps at FF, DR-46), and the bus plan's section 4 and the datasheet's
-section 9.2 now give the scan tracks (DR-49). DR-42 to DR-44 and DR-47
-were not measured.
+section 9.2 now give the scan tracks (DR-49). On run r44's first
+placement, 702 repeaters of channel 0 stood off their track's row, where
+the column's tap column takes the first slot of every other row (DR-43);
+the repeater step now passes over those slots, and the placement again
+has none off its row. The 16 shared hop places are in the right order
+(DR-44), and no hop 0 buffer stands in channel 0 (DR-47). DR-42 was not
+measured.

@@ -537,21 +537,21 @@ net-state word, so every select code keeps its meaning and the bits of
 units L to 31 read 0.
 
 The first synthesis (ORFS, slow corner, LVT, hierarchy kept) gave the
-tile 58% more cells than the figure set at the architecture stage. The
-128 operand selectors take about 20,900 of them (163 cells each, as trees
-of small AND-OR gates), and the context register takes 6,110 for its 1,964
-flops with their synchronous reset. The function is kept as it is, and
-the architecture figure and the tile outline are corrected to the
-synthesised figures. The cell counts are listed below, with the
-architecture figures beside the synthesised ones.
+tile 58% more cells than the planned 27,000, and 43% more without
+buffers and tie cells. The 128 operand selectors take about 20,900 of them
+(163 cells each, as trees of small AND-OR gates), and the context register
+takes 6,110 for its 1,964 flops with their synchronous reset. The function
+is kept as it is, so the tile outline follows the synthesised figure
+(section 9.1). Sign-off's size check allows 1.5 times the planned cells,
+buffers and tie cells aside. The cell counts are listed below.
 
-=============  ============  ===========  ======  ========
-Level          Architecture  Synthesised  Macros  Count
-=============  ============  ===========  ======  ========
-tile           27,000        42,616       10      8
-column         15,000        16,517       0       1
-cluster        231,000       357,445      80
-=============  ============  ===========  ======  ========
+=============  ========  ===========  =====================  ==========  ======  =====
+Level          Planned   Synthesised  Buffers, ties aside    Size check  Macros  Count
+=============  ========  ===========  =====================  ==========  ======  =====
+tile           27,000    42,616       38,721                 40,500      10      8
+column         15,000    16,638       15,753                 22,500      0       1
+cluster        231,000   357,566      325,521                            80
+=============  ========  ===========  =====================  ==========  ======  =====
 
 9. Floorplan
 ============

@@ -57,6 +57,9 @@ r40   emu_cluster   scan tracks (35)           -            -          -        
 r41   emu_cluster   crossings kept (36)        -3.7         -8.3       +14.0     0         0      -
 r42   emu_cluster   tile 0 closures (37)       -            -          -         0         -      -
 r43   emu_cluster   ECO setup target (38)      0.0 (29)     0          +14.0     0         clean  -
+r44   emu_tile      make signoff chain (39)    +17.6        0          +7.4      0         clean  53.2
+r44   emu_cluster   global route (40)          -57.2        -         +20.0     0         -      -
+r45   emu_cluster   detailed route (41)        -71.6        -         +20.0     0         0      -
 ====  ============  =========================  ===========  =========  ========  ========  =====  ==========
 
 (1) without the scan hops into the tiles, which read -176.4 ps in the flow
@@ -223,6 +226,23 @@ well; detailed route stopped at 13,121 violations after two iterations.
 ``--record`` run: SIGNOFF FAIL: 27 checks pass, electrical is open (3 slew pins) and levels fails, since the copied build folder held no tile sign-off run (power and IR then leave out the tiles); all layout checks pass, flat timing met at SS
 and FF.
 
+(39) ``make signoff`` in a new, empty build folder from commit
+``a6428ee``: whole ``--record`` run SIGNOFF PASS (28 checks), every
+figure equal to r37's, so the tile rebuilds exactly at 8 threads. Its
+detailed route took 3 h 07 min beside the trial of r45 (r37: 84 min
+alone).
+
+(40) the same chain's cluster, placed again by the repeater slots that
+pass over well taps (commit ``b48a89e``): setup at global route without
+the scan hops into the tiles (gate -60 ps), hold at SS with ideal
+repair. Its detailed route, ECO and sign-off had not ended when this row
+was written.
+
+(41) trial of r44's placement in a scratch build folder on the
+global-routed tile's views, with the setup gate lifted for the trial:
+global route -71.6 ps on rst_n into the slave's read-data registers,
+detailed route 0 markers in 2 h 17 min. Not signed off.
+
 Records:
 
 * ``r01_tile_outline.rst``: the first placed tile is 10% over its
@@ -308,3 +328,6 @@ Records:
   tracks of their own and the tile crossings kept from timing repair take
   the slew misses from 12 to 3; closures over tile column 0 stop the
   detailed route, and a higher ECO setup target mends r41's setup miss.
+* ``r44_r45_chain_taps.rst``: both levels from ``make signoff`` in a new
+  build folder, the tile signed off again with r37's figures; the bus
+  repeaters of channel 0 that stood on well taps, and their trial route.

@@ -24,8 +24,9 @@ cluster above is run r43's GDS, every layer, with the column on the west.
 
 The tile's figures come from `make signoff` in one checkout that began
 clean: run r37 (flow unchanged since run r24, views byte-identical to run
-r33's), whose whole `--record` run passed again in the checkout of run r40 at commit
-`523a81a` (`runs/r37_r38_signoff_chain.rst`). The cluster's figures come
+r33's), rebuilt with every figure equal in run r44, from a new, empty
+build folder at commit `a6428ee` (`runs/r37_r38_signoff_chain.rst`,
+`runs/r44_r45_chain_taps.rst`). The cluster's figures come
 from run r43, at the flow of commit `8764f12`: placement with the scan nets
 on band tracks (r40), the tree and global route with the tile crossings
 kept from timing repair (r41), the detailed route with closed band tracks
@@ -44,6 +45,7 @@ views and are estimates.
 |---|---|---|---|
 | LUT evaluations per tile per cycle | 32 | 32 | bench run `workload`; tile sign-off `goals` |
 | cells per tile, synthesized | about 27,000 (size check: at most 40,500, buffers and ties aside) | 42,616, 38,721 without buffers and ties (43% over the planned figure, within the size check) | tile sign-off `size` (chain of run r44) |
+| cells in the column, synthesized | about 15,000 (size check: at most 22,500, buffers and ties aside) | 16,638, 15,753 without buffers and ties | cluster sign-off `size` (chain of run r44) |
 | tile outline | about 176 x 176 um (27,000 cells at 52%) | 187 x 187 um, 13% more area | datasheet, section 9.1 |
 | cluster outline | about 792 x 364 um | 836 x 386 um, 12% more area | datasheet, section 9.2 |
 | cycles per emulated cycle | 64 | 64 | bench run `workload` (RTL) |
@@ -80,7 +82,8 @@ views and are estimates.
 
 The tile is **signed off**: `SIGNOFF PASS` in a whole `--record` run
 (28 checks) on run r37, rebuilt by `make signoff` in a clean checkout,
-and passed again in the checkout of run r40 at commit `523a81a`. The
+and again in run r44 from a new, empty build folder with every figure
+equal. The
 cluster, and so the design, is **not signed off**: run r43's whole
 `--record` run gives `SIGNOFF FAIL`: 27 checks pass, levels fails because r43's copied build folder held no tile sign-off run (so power and IR also leave out the tiles), and electrical is open under its
 pending row: 3 pins over the 320 ps slew limit at SS, worst 437.5 ps, all
@@ -92,6 +95,16 @@ with the cross-level port-register skew within 50 ps. `make handoff` last
 wrote and read back its 24 views on r37 and r39, not on r43. The release
 run and `signoff run --release` have not been run, since the cluster does
 not pass.
+
+Run r44's cluster is placed again with the bus repeaters passing over
+well taps: in channel 0 the column's tap column stood in the first
+repeater slot of every other row, and 702 repeaters there were legalized
+up to three rows off their band tracks' rows. Its global route passed the
+gate (-57.2 ps setup); its detailed route, ECO and sign-off had not ended
+at commit time. A trial route of the same placement (r45) still has 20
+crossings routed as a sawtooth of M6 to M7 hops (up to 190 vias, on tile
+3's `net_out_sel[70]`), driven from channels 1 to 3
+(`runs/r44_r45_chain_taps.rst`).
 
 Runs r40 to r43 (`runs/r40_r43_scan_tracks.rst`) took the slew misses
 from 12 to 3. Six of r39's misses came from the scan nets that cross the
