@@ -85,6 +85,15 @@ counts the M6 to M7 vias of every repeater net (``r45_band_hops.txt``):
 net. Their repeaters stand in channels 1 to 3 (x = 240 to 637 um, by
 the names), so these crossings are not confined to tile column 0.
 
+The worst of them, from tile 3's ``net_out_sel[70]`` repeater at
+x = 637.4 um to the one at 439.7 um (y = 278.1 um), runs on M6 at
+y = 278.288 um in pieces of about 4 um with a period of 8.0 um
+(441.744, 449.680, 457.680, 465.680 um and on), and in the gaps on the
+adjacent track 0.128 um below, joined by M7 jumpers of one track. No other
+repeater net has an M6 point on either track between x = 440 and 470 um,
+so the pieces are not traded with a neighbour bus net. What the router
+avoids on each track every 8 um was not found.
+
 4. Not run
 ==========
 
