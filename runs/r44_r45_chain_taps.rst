@@ -91,8 +91,11 @@ y = 278.288 um in pieces of about 4 um with a period of 8.0 um
 (441.744, 449.680, 457.680, 465.680 um and on), and in the gaps on the
 adjacent track 0.128 um below, joined by M7 jumpers of one track. No other
 repeater net has an M6 point on either track between x = 440 and 470 um,
-so the pieces are not traded with a neighbour bus net. What the router
-avoids on each track every 8 um was not found.
+so the pieces are not traded with a neighbour bus net. Over tile 2 the
+nearest fixed M6 is the tile's VSS and VDD strap pair at y = 276.716 to
+277.388 um, 0.77 um below the lower track, and no supply wire of the
+cluster lies on M6 or M7 within x = 495 to 515 um and 0.5 um of the two
+tracks. What the router avoids on each track every 8 um was not found.
 
 4. Not run
 ==========
