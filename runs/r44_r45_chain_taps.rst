@@ -95,7 +95,14 @@ so the pieces are not traded with a neighbour bus net. Over tile 2 the
 nearest fixed M6 is the tile's VSS and VDD strap pair at y = 276.716 to
 277.388 um, 0.77 um below the lower track, and no supply wire of the
 cluster lies on M6 or M7 within x = 495 to 515 um and 0.5 um of the two
-tracks. What the router avoids on each track every 8 um was not found.
+tracks. The pieces match the detailed router's workers instead: its
+gcell step is 0.57 um (``GCELLGRID X 0 DO 1466 STEP 570``), and a worker
+of 7 gcells spans 3.99 um, the length of each piece (3.89 to 4.04 um). The
+likely cause is therefore that neighbouring workers put the net on
+different tracks of its guide, each worker's choice being as cheap as the
+other, and join them at the boundary. This was read from the figures and
+not tested. A reroute of the listed nets alone by an ECO, or guides one
+track high for the band's nets, would test it.
 
 4. Not run
 ==========

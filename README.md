@@ -103,8 +103,10 @@ up to three rows off their band tracks' rows. Its global route passed the
 gate (-57.2 ps setup); its detailed route, ECO and sign-off had not ended
 at commit time. A trial route of the same placement (r45) still has 20
 crossings routed as a sawtooth of M6 to M7 hops (up to 190 vias, on tile
-3's `net_out_sel[70]`), driven from channels 1 to 3
-(`runs/r44_r45_chain_taps.rst`).
+3's `net_out_sel[70]`), driven from channels 1 to 3. Their M6 pieces are
+about 4 um long, the span of one detailed-route worker of 7 gcells, which
+points at the workers choosing different tracks side by side; this is
+not yet tested (`runs/r44_r45_chain_taps.rst`).
 
 Runs r40 to r43 (`runs/r40_r43_scan_tracks.rst`) took the slew misses
 from 12 to 3. Six of r39's misses came from the scan nets that cross the
