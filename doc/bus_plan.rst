@@ -273,21 +273,14 @@ conditions below.
 ``flat_timing.sh -b`` runs ``func`` at SS with tile 3 left without its
 SPEF. Both must fail.
 
-The table in section 7 comes from the routed cluster of run r34, with the
-tile of run r33 in all eight positions, and from the flat timing run on them
-(``runs/r34_flat_timing_summary.txt``). Setup is met on every bus at SS and
-hold on every bus at FF. Hold at SS, which the table does not give, is
-not met from the tiles next to the column into their stations (-32.1 ps
-on tile 0's ``net_out_data``, -25.1 ps on tile 4's ``net_out_sel``) and on
-the scan buses of tiles 2 and 5 (-10.7 and -3.9 ps). Run r34's column
-tree was balanced to the global-routed tile's views, whose clock
-insertion is 42 ps (SS) over the routed tile's, so the stations are
-clocked late against the tiles' port registers. Run r32, balanced to the
-routed tile's views, met hold at SS on every bus (worst +7.7 ps, tile 4
-into the column) and missed setup only inside the column. The far buses
-of run r34 keep their setup margin (+14.5 ps on tile 7's configuration and
-+17.7 ps on tile 3's data in at SS), with their repeaters at their own M6
-track's row (``runs/r33_r34_side_by_side.rst``).
+The table in section 7 comes from the routed cluster of run r43, with the
+tile of run r37 in all eight positions, and from the flat timing run on them
+(``runs/r43_flat_timing_summary.txt``). In ``func``, setup is met at SS
+(0.0 ps, on a latch's time borrowing) and FF (+50.6 ps), and hold at SS (+28.2 ps) and FF
+(+7.4 ps). In ``shift``, setup is met (+2,660.1 ps at SS) and hold at SS
+(+33.5 ps, +28.2 ps with ``scan_en`` free) and FF (+12.7 ps, +7.4 ps with
+``scan_en`` free). The port registers' skew is 38.4 ps from the mean at SS
+(limit 50 ps).
 
 7. Table
 ========

@@ -239,11 +239,6 @@ Open weaknesses, also listed in `signoff/pending`, the design review
   tile's own run under `build/signoff/emu_tile`. With that folder emptied
   by a tile run, a trial counted every tile at 0 W and passed without a
   note; the cluster's whole run must follow a complete tile run.
-* The flow's comment in `cluster_pdn.tcl` says the ir check takes a tile's
-  current in at one node; the trials found it fed into the middle of each
-  M6 strap (the conclusion, the distance to the nearest M7 strap, holds).
-  The comment waits for the next change of that file, since any edit
-  rebuilds the cluster from its grid.
 * The tile's buffer ECO (`tile_eco_buffers.tcl`, runs r16, r19, r20)
   stays outside the chain: every attempt that added or grew cells on the
   routed tile left hundreds of markers among the kept wires. The in-place
