@@ -208,9 +208,9 @@ clean:
 # ==============================================================================
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: test model-test function-signoff verify-scripts early-signoff
+.PHONY: test model-test function-signoff verify-scripts early-signoff band-straighten-test
 
-test: model-test function-signoff verify-scripts ci-flow tile-check tile-check-bad early-signoff
+test: model-test function-signoff verify-scripts band-straighten-test ci-flow tile-check tile-check-bad early-signoff
 
 model-test:
 	cd model && python3 -m pytest -q -p no:cacheprovider test_model.py
@@ -226,6 +226,11 @@ verify-scripts:
 	scripts/verify/latency.sh -b
 	scripts/verify/reset_x.sh
 	scripts/verify/reset_x.sh -b
+
+# band_straighten.tcl on drawn crossings, one of them blocked by another
+# net, which must be left as it was.
+band-straighten-test:
+	$(OPENROAD) flow/scripts/band_straighten_test.tcl
 
 early-signoff: $(TILE)/5_place.odb $(CLUSTER)/1_synth.odb
 	signoff run signoff/emu_tile.toml --early $(TILE)/5_place.odb --out $(SIGNOFF_OUT)/early_tile -j $(THREADS)

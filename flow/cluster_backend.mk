@@ -117,11 +117,15 @@ $(CLUSTER)/7_1_grt.odb: $(CLUSTER)/6_1_abstract.odb \
 $(CLUSTER)/7_route.odb: $(CLUSTER)/7_1_grt.odb $(call stamp,flow/scripts/cluster_detail_route.tcl flow/scripts/band_spacing.tcl)
 	$(call run_stage,$(CLUSTER)/logs/7_route.log,flow/scripts/cluster_detail_route.tcl)
 
+# Sawtooth band crossings laid on one track (band_straighten.tcl)
+$(CLUSTER)/7_route_straight.odb: $(CLUSTER)/7_route.odb $(call stamp,flow/scripts/band_straighten_stage.tcl flow/scripts/band_straighten.tcl)
+	$(call run_stage,$(CLUSTER)/logs/7_route_straight.log,flow/scripts/band_straighten_stage.tcl)
+
 # The routed cluster is read back with the tile's current abstract, which
 # the tile's post-route ECO may have changed after the cluster was routed.
-$(CLUSTER)/7_2_views.odb: $(CLUSTER)/7_route.odb $(call stamp,$(TILE_VIEW_LEF) flow/scripts/cluster_abstract_out.tcl flow/scripts/cluster_abstract_in.tcl)
-	ABSTRACT_FROM=7_route $(call run_stage,$(CLUSTER)/logs/7_2_views_out.log,flow/scripts/cluster_abstract_out.tcl)
-	ABSTRACT_FROM=7_route ABSTRACT_TO=7_2_views $(CLUSTER_FINAL_VIEWS) $(call run_stage,$(CLUSTER)/logs/7_2_views_in.log,flow/scripts/cluster_abstract_in.tcl)
+$(CLUSTER)/7_2_views.odb: $(CLUSTER)/7_route_straight.odb $(call stamp,$(TILE_VIEW_LEF) flow/scripts/cluster_abstract_out.tcl flow/scripts/cluster_abstract_in.tcl)
+	ABSTRACT_FROM=7_route_straight $(call run_stage,$(CLUSTER)/logs/7_2_views_out.log,flow/scripts/cluster_abstract_out.tcl)
+	ABSTRACT_FROM=7_route_straight ABSTRACT_TO=7_2_views $(CLUSTER_FINAL_VIEWS) $(call run_stage,$(CLUSTER)/logs/7_2_views_in.log,flow/scripts/cluster_abstract_in.tcl)
 
 # In-place threshold swaps for slew and hold on the routed cluster, timed on
 # its extracted netlist with the routed tile's views (run r30).

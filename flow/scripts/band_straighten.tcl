@@ -1,0 +1,502 @@
+# ==============================================================================
+# band_straighten.tcl : straight band crossings on the routed cluster
+# ==============================================================================
+# The detailed router lays some far bus segments across a tile as a
+# sawtooth: on M6 they alternate between two adjacent tracks in pieces of
+# about 4 um, joined by M7 jumpers of one track with two V6 vias each (run
+# r45: 20 of 4,280 repeater nets with more than 8 V6 vias, up to 190; run
+# r43's slews over 320 ps at SS lay on such nets). This stage lays each such
+# crossing on one track:
+#
+#   * a jumper is an M7 segment one M6 track pitch long, upright, with a V6
+#     via of the net at both ends; a net qualifies when all its jumpers
+#     join the same two tracks, A and B;
+#   * between the first jumper (x1) and the last (xn) the net may hold only
+#     M6 pieces on A or B, the jumpers and M7 patches at their ends;
+#   * the pieces and all jumpers but the last are removed, and one M6 wire
+#     on the track that the net holds west of x1 runs from x1 to xn; the
+#     last jumper stays where the net leaves on the other track east of xn;
+#   * the new wire must keep the M6 spacing to every shape of another net,
+#     every special wire and every tile's M6 geometry, or the net is left
+#     as it was.
+#
+# Each net's wire is rewritten one shape a path, as a DEF round trip gives
+# it. A net that breaks any of these rules is left unchanged and listed with
+# its reason. Procedures only; the stage (band_straighten_stage.tcl) and
+# its test (band_straighten_test.tcl) call them.
+
+# Decodes a net's wire into shapes: {seg LAYER X0 Y0 E0 X1 Y1 E1} (E is ""
+# for the default extension), {via NAME X Y} (technology vias) and
+# {rect LAYER X Y DX1 DY1 DX2 DY2}. Raises an error on anything else.
+proc straighten_decode {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set layer ""
+  set last ""
+  set points [dict create]
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+      if {[$decoder getWireType] ne "ROUTED"} { error "wire type [$decoder getWireType]" }
+      set layer [[$decoder getLayer] getName]
+      set last ""
+      if {$op == $odb::dbWireDecoder_JUNCTION} {
+        set junction [$decoder getJunctionValue]
+        if {![dict exists $points $junction]} { error "junction $junction unknown" }
+        set last [list {*}[dict get $points $junction] ""]
+      }
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        set ext ""
+      } else {
+        lassign [$decoder getPoint_ext] x y ext
+      }
+      dict set points [$decoder getJunctionId] [list $x $y]
+      if {$last ne ""} {
+        lassign $last x0 y0 e0
+        if {$x0 != $x || $y0 != $y} {
+          lappend shapes [list seg $layer $x0 $y0 $e0 $x $y $ext]
+        }
+      }
+      set last [list $x $y $ext]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      if {$last eq ""} { error "via without a point" }
+      lassign $last x y
+      dict set points [$decoder getJunctionId] [list $x $y]
+      lappend shapes [list via [[$decoder getTechVia] getName] $x $y]
+      set layer [[$decoder getLayer] getName]
+      set last [list $x $y ""]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {$last eq ""} { error "patch without a point" }
+      lassign $last x y
+      lappend shapes [concat [list rect $layer $x $y] [$decoder getRect]]
+    } elseif {$op == $odb::dbWireDecoder_ITERM || $op == $odb::dbWireDecoder_BTERM} {
+      lappend shapes [list term]
+    } else {
+      error "wire operation $op"
+    }
+  }
+  return $shapes
+}
+
+# Writes the shapes as the net's new wire, one path a shape.
+proc straighten_encode {net shapes} {
+  set tech [ord::get_db_tech]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach shape $shapes {
+    switch [lindex $shape 0] {
+      seg {
+        lassign $shape kind layer x0 y0 e0 x1 y1 e1
+        $encoder newPath [$tech findLayer $layer] ROUTED
+        if {$e0 eq ""} { $encoder addPoint $x0 $y0 } else { $encoder addPoint $x0 $y0 $e0 }
+        if {$e1 eq ""} { $encoder addPoint $x1 $y1 } else { $encoder addPoint $x1 $y1 $e1 }
+      }
+      via {
+        lassign $shape kind name x y
+        set via [$tech findVia $name]
+        $encoder newPath [$via getBottomLayer] ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia $via
+      }
+      rect {
+        lassign $shape kind layer x y dx1 dy1 dx2 dy2
+        $encoder newPath [$tech findLayer $layer] ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect $dx1 $dy1 $dx2 $dy2
+      }
+    }
+  }
+  $encoder end
+}
+
+# The technology via names between two layers
+proc straighten_via_names {bottom top} {
+  set names {}
+  foreach via [[ord::get_db_tech] getVias] {
+    if {[[$via getBottomLayer] getName] eq $bottom && [[$via getTopLayer] getName] eq $top} {
+      lappend names [$via getName]
+    }
+  }
+  return $names
+}
+
+# Boxes of a shape on LAYER: {xmin ymin xmax ymax} each
+proc straighten_boxes {shape layer} {
+  set tech [ord::get_db_tech]
+  set boxes {}
+  switch [lindex $shape 0] {
+    seg {
+      lassign $shape kind l x0 y0 e0 x1 y1 e1
+      if {$l ne $layer} { return {} }
+      set half [expr {[[$tech findLayer $l] getWidth] / 2}]
+      if {$e0 eq ""} { set e0 $half }
+      if {$e1 eq ""} { set e1 $half }
+      if {$y0 == $y1} {
+        if {$x0 > $x1} { lassign [list $x1 $e1 $x0 $e0] x0 e0 x1 e1 }
+        lappend boxes [list [expr {$x0 - $e0}] [expr {$y0 - $half}] [expr {$x1 + $e1}] [expr {$y0 + $half}]]
+      } else {
+        if {$y0 > $y1} { lassign [list $y1 $e1 $y0 $e0] y0 e0 y1 e1 }
+        lappend boxes [list [expr {$x0 - $half}] [expr {$y0 - $e0}] [expr {$x0 + $half}] [expr {$y1 + $e1}]]
+      }
+    }
+    via {
+      lassign $shape kind name x y
+      foreach box [[$tech findVia $name] getBoxes] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+        lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+    rect {
+      lassign $shape kind l x y dx1 dy1 dx2 dy2
+      if {$l ne $layer} { return {} }
+      lappend boxes [list [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+                          [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+    }
+  }
+  return $boxes
+}
+
+# M6 boxes of the block, by M6 track: a dict from track y to a list of
+# {xmin ymin xmax ymax owner} within one pitch of it, the owner being the
+# net's name or "" for special wires, obstructions and the placed masters'
+# M6 pins and obstructions.
+proc straighten_m6_index {track_ys} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set m6    [$tech findLayer M6]
+  set pitch [expr {[lindex $track_ys 1] - [lindex $track_ys 0]}]
+  set boxes {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [straighten_decode $wire] {
+        foreach box [straighten_boxes $shape M6] { lappend boxes [concat $box [list [$net getName]]] }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+          if {$via ne "NULL" && ([[$via getBottomLayer] getName] eq "M6" || [[$via getTopLayer] getName] eq "M6")} {
+            set bx [$sbox getBox]
+            lappend boxes [list [$bx xMin] [$bx yMin] [$bx xMax] [$bx yMax] ""]
+          }
+        } elseif {[$sbox getTechLayer] eq $m6} {
+          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] ""]
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""] }
+  }
+  set master_shapes [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $master_shapes $name]} {
+      set shapes {}
+      foreach obstruction [$master getObstructions] {
+        if {[$obstruction getTechLayer] eq $m6} {
+          lappend shapes [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+        }
+      }
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if {[$shape getTechLayer] eq $m6} { lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+          }
+        }
+      }
+      dict set master_shapes $name $shapes
+    }
+    set shapes [dict get $master_shapes $name]
+    if {![llength $shapes]} continue
+    set bbox [$inst getBBox]
+    set orient [$inst getOrient]
+    foreach shape $shapes {
+      lassign $shape xl yl xh yh
+      switch $orient {
+        R0   { set box [list [expr {[$bbox xMin] + $xl}] [expr {[$bbox yMin] + $yl}] [expr {[$bbox xMin] + $xh}] [expr {[$bbox yMin] + $yh}]] }
+        MX   { set box [list [expr {[$bbox xMin] + $xl}] [expr {[$bbox yMax] - $yh}] [expr {[$bbox xMin] + $xh}] [expr {[$bbox yMax] - $yl}]] }
+        MY   { set box [list [expr {[$bbox xMax] - $xh}] [expr {[$bbox yMin] + $yl}] [expr {[$bbox xMax] - $xl}] [expr {[$bbox yMin] + $yh}]] }
+        R180 { set box [list [expr {[$bbox xMax] - $xh}] [expr {[$bbox yMax] - $yh}] [expr {[$bbox xMax] - $xl}] [expr {[$bbox yMax] - $yl}]] }
+        default { error "band straighten: [$inst getName] has M6 shapes in orientation $orient" }
+      }
+      lappend boxes [concat $box [list ""]]
+    }
+  }
+  set index [dict create]
+  foreach box $boxes { straighten_index_add index $box $track_ys $pitch }
+  return $index
+}
+
+proc straighten_index_add {index_name box track_ys pitch} {
+  upvar $index_name index
+  set y0 [lindex $track_ys 0]
+  lassign $box xl yl xh yh
+  set first [expr {int(floor(double($yl - $y0) / $pitch)) - 1}]
+  set last  [expr {int(floor(double($yh - $y0) / $pitch)) + 1}]
+  for {set i $first} {$i <= $last} {incr i} {
+    dict lappend index $i $box
+  }
+}
+
+proc straighten_root {parent_name i} {
+  upvar $parent_name parent
+  while {[lindex $parent $i] != $i} { set i [lindex $parent $i] }
+  return $i
+}
+
+# Number of connected pieces of a net's shapes: two shapes meet where a
+# point of one (a wire's end, a via, a patch's anchor) lies on the other on
+# a layer that both have.
+proc straighten_pieces {shapes} {
+  set tech [ord::get_db_tech]
+  set items {}
+  foreach shape $shapes {
+    switch [lindex $shape 0] {
+      seg {
+        lassign $shape kind layer x0 y0 e0 x1 y1 e1
+        lappend items [list [list $layer] [list [list $x0 $y0] [list $x1 $y1]] \
+            [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]]
+      }
+      via {
+        lassign $shape kind name x y
+        set via [$tech findVia $name]
+        lappend items [list [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] [list [list $x $y]] [list $x $y $x $y]]
+      }
+      rect {
+        lassign $shape kind layer x y
+        lappend items [list [list $layer] [list [list $x $y]] [list $x $y $x $y]]
+      }
+    }
+  }
+  set count [llength $items]
+  set parent {}
+  for {set i 0} {$i < $count} {incr i} { lappend parent $i }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $items $i] layers_i points_i
+    for {set j 0} {$j < $count} {incr j} {
+      if {$i == $j} continue
+      lassign [lindex $items $j] layers_j points_j box_j
+      set common 0
+      foreach layer $layers_i { if {$layer in $layers_j} { set common 1 } }
+      if {!$common} continue
+      lassign $box_j bl bb bh bt
+      foreach point $points_i {
+        lassign $point px py
+        if {$px >= $bl && $px <= $bh && $py >= $bb && $py <= $bt} {
+          set ri [straighten_root parent $i]
+          set rj [straighten_root parent $j]
+          if {$ri != $rj} { lset parent $ri $rj }
+          break
+        }
+      }
+    }
+  }
+  set roots {}
+  for {set i 0} {$i < $count} {incr i} { lappend roots [straighten_root parent $i] }
+  return [llength [lsort -unique $roots]]
+}
+
+# Straightens one net's shapes; returns {shapes note straight} with the
+# new shapes and the straight wire, or {"" reason} where the net is to be
+# left as it is.
+proc straighten_shapes {shapes pitch} {
+  set v67 [straighten_via_names M6 M7]
+  set v56 [straighten_via_names M5 M6]
+  # V6 vias by point
+  set v6_at [dict create]
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via" && [lindex $shape 1] in $v67} {
+      dict incr v6_at "[lindex $shape 2],[lindex $shape 3]"
+    }
+  }
+  # Jumpers
+  set jumpers {}
+  set ys {}
+  foreach shape $shapes {
+    if {[lindex $shape 0] ne "seg" || [lindex $shape 1] ne "M7"} continue
+    lassign $shape kind layer x0 y0 e0 x1 y1 e1
+    if {$x0 != $x1 || abs($y1 - $y0) != $pitch} continue
+    if {![dict exists $v6_at "$x0,$y0"] || ![dict exists $v6_at "$x1,$y1"]} continue
+    lappend jumpers [list $x0 [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
+    lappend ys [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]
+  }
+  set ys [lsort -integer -unique $ys]
+  if {[llength $jumpers] < 2} { return [list "" "fewer than two jumpers"] }
+  if {[llength $ys] != 2} { return [list "" "jumpers join [llength $ys] tracks"] }
+  lassign $ys track_a track_b
+  set jumpers [lsort -integer -index 0 $jumpers]
+  set xs [lsort -integer -unique [lmap jumper $jumpers { lindex $jumper 0 }]]
+  if {[llength $xs] != [llength $jumpers]} { return [list "" "two jumpers at one x"] }
+  set x1 [lindex $xs 0]
+  set xn [lindex $xs end]
+
+  # Sort the shapes: inner pieces, jumpers' M7 and V6, patches at jumpers,
+  # and the rest, which must stay outside (x1, xn) on M6 and M7
+  set inner_starting_x1 {}
+  set inner_ending_xn {}
+  set removed {}
+  set kept {}
+  foreach shape $shapes {
+    set kind [lindex $shape 0]
+    if {$kind eq "seg"} {
+      lassign $shape kind layer x0 y0 e0 sx1 sy1 e1
+      if {$layer eq "M6" && $y0 == $sy1 && $y0 in $ys && min($x0, $sx1) >= $x1 && max($x0, $sx1) <= $xn} {
+        if {min($x0, $sx1) == $x1} { lappend inner_starting_x1 $y0 }
+        if {max($x0, $sx1) == $xn} { lappend inner_ending_xn $y0 }
+        lappend removed $shape
+        continue
+      }
+      if {$layer eq "M7" && $x0 == $sx1 && $x0 in $xs && min($y0, $sy1) == $track_a && max($y0, $sy1) == $track_b} {
+        lappend removed $shape
+        continue
+      }
+      if {$layer in {M6 M7}} {
+        set lo [expr {min($x0, $sx1)}]
+        set hi [expr {max($x0, $sx1)}]
+        if {$hi > $x1 && $lo < $xn} { return [list "" "$layer wire inside the crossing at x $lo to $hi"] }
+      }
+      lappend kept $shape
+    } elseif {$kind eq "via"} {
+      lassign $shape kind name x y
+      if {$name in $v67 && $x in $xs && $y in $ys} {
+        lappend removed $shape
+        continue
+      }
+      if {($name in $v67 || $name in $v56) && $x > $x1 && $x < $xn} {
+        return [list "" "via $name inside the crossing at x $x"]
+      }
+      lappend kept $shape
+    } else {
+      lassign $shape kind layer x y
+      if {$layer eq "M7" && $x in $xs && $y in $ys} {
+        lappend removed $shape
+        continue
+      }
+      if {$layer in {M6 M7} && $x > $x1 && $x < $xn} { return [list "" "$layer patch inside the crossing at x $x"] }
+      lappend kept $shape
+    }
+  }
+  if {[llength $inner_starting_x1] != 1} { return [list "" "[llength $inner_starting_x1] pieces leave the first jumper"] }
+  if {[llength $inner_ending_xn] != 1} { return [list "" "[llength $inner_ending_xn] pieces reach the last jumper"] }
+  set y_west [expr {[lindex $inner_starting_x1 0] == $track_a ? $track_b : $track_a}]
+  set y_east [expr {[lindex $inner_ending_xn 0] == $track_a ? $track_b : $track_a}]
+
+  # New shapes: the kept ones, the straight wire and, where the net leaves
+  # on the other track, the last jumper with its vias and patches
+  set straight [list seg M6 $x1 $y_west "" $xn $y_west ""]
+  set new [concat $kept [list $straight]]
+  set jumps 0
+  if {$y_east != $y_west} {
+    foreach shape $removed {
+      set kind [lindex $shape 0]
+      if {$kind eq "seg" && [lindex $shape 1] eq "M7" && [lindex $shape 2] == $xn} { lappend new $shape }
+      if {$kind in {via rect} && [lindex $shape 2] == $xn} { lappend new $shape }
+    }
+    set jumps 1
+  }
+  return [list $new [format "%d jumpers to %d, on the track at y %d" [llength $jumpers] $jumps $y_west] $straight]
+}
+
+# Whether an M6 box keeps its distance from every indexed box of another
+# owner: the spacing across tracks, and the end-of-line keep-out along one
+proc straighten_clear {index box owner track_ys pitch} {
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set across [$m6 getSpacing]
+  set along  [expr {max($across, [ord::microns_to_dbu 0.05])}]
+  lassign $box xl yl xh yh
+  set bucket [expr {int(floor(double(($yl + $yh) / 2 - [lindex $track_ys 0]) / $pitch))}]
+  if {![dict exists $index $bucket]} { return 1 }
+  foreach other [dict get $index $bucket] {
+    lassign $other ol ob oh ot name
+    if {$name ne "" && $name eq $owner} continue
+    if {$ol < $xh + $along && $oh > $xl - $along && $ob < $yh + $across && $ot > $yl - $across} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc straighten_v6_count {shapes} {
+  set v67 [straighten_via_names M6 M7]
+  set count 0
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via" && [lindex $shape 1] in $v67} { incr count }
+  }
+  return $count
+}
+
+# Straightens the listed nets in the current block; returns a list of
+# {net status note V6-before V6-after}, status straightened or kept.
+proc straighten_nets {names} {
+  set block [ord::get_db_block]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set grid [$block findTrackGrid $m6]
+  if {$grid eq "NULL"} { error "band straighten: no M6 track grid" }
+  set track_ys [lsort -integer -unique [$grid getGridY]]
+  set pitch [expr {[lindex $track_ys 1] - [lindex $track_ys 0]}]
+  set index [straighten_m6_index $track_ys]
+  set rows {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "band straighten: no net $name" }
+    if {[catch {straighten_decode [$net getWire]} shapes]} {
+      lappend rows [list $name kept "wire not read: $shapes" - -]
+      continue
+    }
+    set before [straighten_v6_count $shapes]
+    if {[lsearch -exact -index 0 $shapes term] >= 0} {
+      lappend rows [list $name kept "wire names its pins" $before $before]
+      continue
+    }
+    set pieces_before [straighten_pieces $shapes]
+    if {$pieces_before != 1} {
+      lappend rows [list $name kept "wire in $pieces_before pieces" $before $before]
+      continue
+    }
+    lassign [straighten_shapes $shapes $pitch] new note straight
+    if {$new eq ""} {
+      lappend rows [list $name kept $note $before $before]
+      continue
+    }
+    set pieces_after [straighten_pieces $new]
+    if {$pieces_after != 1} {
+      lappend rows [list $name kept "straight wire would leave $pieces_after pieces" $before $before]
+      continue
+    }
+    set box [lindex [straighten_boxes $straight M6] 0]
+    if {![straighten_clear $index $box $name $track_ys $pitch]} {
+      lappend rows [list $name kept "another shape within M6 spacing of the straight wire" $before $before]
+      continue
+    }
+    straighten_encode $net $new
+    set after [straighten_v6_count [straighten_decode [$net getWire]]]
+    straighten_index_add index [concat $box [list $name]] $track_ys $pitch
+    lappend rows [list $name straightened $note $before $after]
+  }
+  return $rows
+}
+
+# Repeater nets with more than LIMIT V6 vias, as band_hops.tcl counts them
+proc straighten_candidates {limit} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match *bus_rep_* [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[straighten_v6_count [straighten_decode $wire]] > $limit} { lappend names [$net getName] }
+  }
+  return $names
+}
