@@ -25,10 +25,25 @@
 # its reason. Procedures only; the stage (band_straighten_stage.tcl) and
 # its test (band_straighten_test.tcl) call them.
 
-# Decodes a net's wire into shapes: {seg LAYER X0 Y0 E0 X1 Y1 E1} (E is ""
-# for the default extension), {via NAME X Y} (technology vias) and
-# {rect LAYER X Y DX1 DY1 DX2 DY2}. Raises an error on anything else.
+# Decodes a net's wire into shapes: {seg LAYER X0 Y0 E0 X1 Y1 E1 ?WIDTH?}
+# (E is "" for the default extension; WIDTH where a non-default rule sets
+# it), {via NAME X Y} (technology vias), {rect LAYER X Y DX1 DY1 DX2 DY2}
+# and {term} where the wire names a pin or a rule, which this stage does
+# not rewrite. Raises an error on anything else.
 proc straighten_decode {wire} {
+  # The decoder's getRect takes references that Tcl cannot pass: a patch's
+  # four offsets are read from the wire's own stream, where a RECT opcode
+  # (14) holds the first and three OPERAND opcodes (11) the rest.
+  set rects {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) != 14} continue
+    if {$i + 3 >= $length} { error "patch opcode at the wire's end" }
+    foreach j {1 2 3} {
+      if {([$wire getOpcode [expr {$i + $j}]] & 0x1f) != 11} { error "patch opcode $i without its offsets" }
+    }
+    lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+  }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set shapes {}
@@ -42,6 +57,7 @@ proc straighten_decode {wire} {
       if {[$decoder getWireType] ne "ROUTED"} { error "wire type [$decoder getWireType]" }
       set layer [[$decoder getLayer] getName]
       set last ""
+      set width ""
       if {$op == $odb::dbWireDecoder_JUNCTION} {
         set junction [$decoder getJunctionValue]
         if {![dict exists $points $junction]} { error "junction $junction unknown" }
@@ -58,7 +74,11 @@ proc straighten_decode {wire} {
       if {$last ne ""} {
         lassign $last x0 y0 e0
         if {$x0 != $x || $y0 != $y} {
-          lappend shapes [list seg $layer $x0 $y0 $e0 $x $y $ext]
+          if {$width eq ""} {
+            lappend shapes [list seg $layer $x0 $y0 $e0 $x $y $ext]
+          } else {
+            lappend shapes [list seg $layer $x0 $y0 $e0 $x $y $ext $width]
+          }
         }
       }
       set last [list $x $y $ext]
@@ -72,13 +92,20 @@ proc straighten_decode {wire} {
     } elseif {$op == $odb::dbWireDecoder_RECT} {
       if {$last eq ""} { error "patch without a point" }
       lassign $last x y
-      lappend shapes [concat [list rect $layer $x $y] [$decoder getRect]]
+      if {![llength $rects]} { error "more patches than patch opcodes" }
+      lappend shapes [concat [list rect $layer $x $y] [lindex $rects 0]]
+      set rects [lrange $rects 1 end]
     } elseif {$op == $odb::dbWireDecoder_ITERM || $op == $odb::dbWireDecoder_BTERM} {
+      lappend shapes [list term]
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      # A non-default rule: the path's wires take its width
+      set width [[$decoder getRule] getWidth]
       lappend shapes [list term]
     } else {
       error "wire operation $op"
     }
   }
+  if {[llength $rects]} { error "[llength $rects] patch opcodes not decoded" }
   return $shapes
 }
 
@@ -133,9 +160,10 @@ proc straighten_boxes {shape layer} {
   set boxes {}
   switch [lindex $shape 0] {
     seg {
-      lassign $shape kind l x0 y0 e0 x1 y1 e1
+      lassign $shape kind l x0 y0 e0 x1 y1 e1 width
       if {$l ne $layer} { return {} }
-      set half [expr {[[$tech findLayer $l] getWidth] / 2}]
+      if {$width eq ""} { set width [[$tech findLayer $l] getWidth] }
+      set half [expr {$width / 2}]
       if {$e0 eq ""} { set e0 $half }
       if {$e1 eq ""} { set e1 $half }
       if {$y0 == $y1} {
@@ -458,7 +486,7 @@ proc straighten_nets {names} {
     }
     set before [straighten_v6_count $shapes]
     if {[lsearch -exact -index 0 $shapes term] >= 0} {
-      lappend rows [list $name kept "wire names its pins" $before $before]
+      lappend rows [list $name kept "wire names its pins or a non-default rule" $before $before]
       continue
     }
     set pieces_before [straighten_pieces $shapes]
