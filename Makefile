@@ -250,7 +250,9 @@ include flow/handoff.mk
 # whole and recorded in runs/signoff.csv, and the project's own layout
 # checks. The cluster is placed on CLUSTER_THREADS cores while the tile's
 # flow runs on THREADS; its tree and route wait for the routed tile's
-# views (CLUSTER_EARLY = 0), while the tile's sign-off runs. The cluster's
+# views (CLUSTER_EARLY = 0) and run on CLUSTER_ROUTE_THREADS cores, while
+# the tile's sign-off runs on TILE_SIGNOFF_THREADS (the cluster's detailed
+# route is the chain's longest step). The cluster's
 # sign-off and the layout checks then run side by side. Run r34 built the
 # cluster's tree on the global-routed tile's views, whose insertion is
 # 42 ps over the routed tile's at SS, and flat timing then missed hold by
@@ -259,8 +261,10 @@ include flow/handoff.mk
 # build/signoff_chain_*.log. The target fails if any step did.
 .PHONY: signoff layout-checks
 
-CLUSTER_THREADS := 7
-SIGNOFF_ARGS    :=
+CLUSTER_THREADS       := 7
+CLUSTER_ROUTE_THREADS := 12
+TILE_SIGNOFF_THREADS  := 3
+SIGNOFF_ARGS          :=
 
 signoff:
 	@mkdir -p build
@@ -271,9 +275,9 @@ signoff:
 	wait $$tile || tile_rc=$$?; \
 	tail -n 5 build/signoff_chain_tile.log build/signoff_chain_cluster.log; \
 	test $$tile_rc -eq 0 && test $$cluster_rc -eq 0
-	$(MAKE) tile-signoff SIGNOFF_ARGS=--record > build/signoff_chain_tile_signoff.log 2>&1 & \
+	$(MAKE) tile-signoff SIGNOFF_ARGS=--record THREADS=$(TILE_SIGNOFF_THREADS) > build/signoff_chain_tile_signoff.log 2>&1 & \
 	tile=$$!; cluster_rc=0; \
-	$(MAKE) cluster-backend THREADS=$(CLUSTER_THREADS) >> build/signoff_chain_cluster.log 2>&1 || cluster_rc=$$?; \
+	$(MAKE) cluster-backend THREADS=$(CLUSTER_ROUTE_THREADS) >> build/signoff_chain_cluster.log 2>&1 || cluster_rc=$$?; \
 	wait $$tile || true; \
 	tail -n 3 build/signoff_chain_tile_signoff.log build/signoff_chain_cluster.log; \
 	test $$cluster_rc -eq 0
