@@ -106,7 +106,12 @@ crossings routed as a sawtooth of M6 to M7 hops (up to 190 vias, on tile
 3's `net_out_sel[70]`), driven from channels 1 to 3. Their M6 pieces are
 about 4 um long, the span of one detailed-route worker of 7 gcells, which
 points at the workers choosing different tracks side by side; this is
-not yet tested (`runs/r44_r45_chain_taps.rst`).
+not yet tested (`runs/r44_r45_chain_taps.rst`). A new ECO stage after the
+detailed route (`flow/scripts/band_straighten.tcl`, stage
+`7_route_straight`) lays such a crossing on one M6 track where the M6
+spacing to every other shape holds, and leaves any other net as it was,
+listed with its reason; `make band-straighten-test` checks it on drawn
+crossings, one of them blocked. It has not yet run on a routed cluster.
 
 Runs r40 to r43 (`runs/r40_r43_scan_tracks.rst`) took the slew misses
 from 12 to 3. Six of r39's misses came from the scan nets that cross the
