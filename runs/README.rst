@@ -60,6 +60,7 @@ r43   emu_cluster   ECO setup target (38)      0.0 (29)     0          +14.0    
 r44   emu_tile      make signoff chain (39)    +17.6        0          +7.4      0         clean  53.2
 r44   emu_cluster   global route (40)          -57.2        -         +20.0     0         -      -
 r45   emu_cluster   detailed route (41)        -71.6        -         +20.0     0         0      -
+r46   emu_tile      make signoff chain (42)    -            -          -         -         0      -
 ====  ============  =========================  ===========  =========  ========  ========  =====  ==========
 
 (1) without the scan hops into the tiles, which read -176.4 ps in the flow
@@ -243,6 +244,12 @@ global-routed tile's views, with the setup gate lifted for the trial:
 global route -71.6 ps on rst_n into the slave's read-data registers,
 detailed route 0 markers in 2 h 17 min. Not signed off.
 
+(42) ``make signoff`` in a new, empty build folder from commit
+``3bd37ae``, restarted at ``4adc732`` with the cluster's back end on 12
+threads; the tile's detailed route ended with 0 violations after
+2 h 55 min. Its sign-off and the cluster's back end, with the new band
+straighten stage, were running when this row was written.
+
 Records:
 
 * ``r01_tile_outline.rst``: the first placed tile is 10% over its
@@ -331,3 +338,6 @@ Records:
 * ``r44_r45_chain_taps.rst``: both levels from ``make signoff`` in a new
   build folder, the tile signed off again with r37's figures; the bus
   repeaters of channel 0 that stood on well taps, and their trial route.
+* ``r46_band_straighten.rst``: the chain again in a new build folder; the
+  ECO stage that lays sawtooth band crossings on one M6 track, and its
+  tests.

@@ -1,0 +1,75 @@
+.. ============================================================================
+.. r46_band_straighten.rst : sign-off chain in a new build folder, band straighten stage
+.. ============================================================================
+
+=====================================================
+r46: sign-off chain again, band straighten ECO stage
+=====================================================
+
+1. Chain
+========
+
+The build folder was empty again (a new machine), so ``make signoff
+SIGNOFF_ARGS=--record`` started from nothing at commit ``3bd37ae``; the
+commits made while it ran change no tile stage and no stage of the
+cluster up to placement. Stage times (``build/stage_times.txt``):
+
+::
+
+   tile global place          658 s
+   tile global route        3,342 s   (repair included)
+   tile detailed route     10,477 s   (8 threads, 0 violations at the end)
+   tile ECO, footprints     2,603 s
+   cluster place              630 s   (global place and legalisation, 7 threads)
+
+The tile's detailed route took 2 h 55 min on 8 threads with no other run
+beside it for most of that time; r37's 84 min was not met on this
+machine, and r44's took 3 h 07 min. From iteration 9 on, with 504
+violations left, each iteration ran about 4 to 5 minutes on one core.
+
+When the tile's views were written the chain was stopped and started
+again at commit ``4adc732``, so that the cluster's tree, route and finish
+run on 12 threads and the tile's sign-off on 3 beside them (the cluster's
+detailed route is the chain's longest step). Every stage before was up to
+date and was not run again; the tile's early SS view, whose stage the
+stop cut, was deleted and made again.
+
+2. Band straighten stage
+========================
+
+Run r45 left 20 repeater nets with more than 8 V6 vias, in a sawtooth
+between two adjacent M6 tracks (``r44_r45_chain_taps.rst``). The stage
+``7_route_straight`` (``flow/scripts/band_straighten.tcl``,
+``band_straighten_stage.tcl``) now stands between the detailed route and
+the DEF round trip. For each such net it finds the jumpers (M7 segments
+one M6 track pitch long with a V6 via of the net at both ends), removes
+the M6 pieces and all jumpers but, where the net leaves on the other
+track, the last, and lays one M6 wire on the track that the net holds
+west of the first jumper. A net is left as it was, and listed with its
+reason, where its jumpers join more than two tracks, where it has any
+other M6 or M7 shape or V5 or V6 via between the first and last jumper,
+where its wire would not stay in one piece, where its wire names a pin or
+a non-default rule, or where the new wire would come within the M6
+spacing (0.032 um across tracks, 0.05 um along one) of any shape of
+another net, a special wire, an obstruction or a placed master's M6
+geometry.
+
+Checks run on the stage:
+
+* ``make band-straighten-test`` on drawn crossings: a crossing that leaves
+  on its first track goes from 12 V6 vias to 0, one that leaves on the
+  other from 10 to 2, both in one piece; one with another net's M6 wire on
+  the track it would take (the bad input, where straightening would
+  short) and one with a V5 via between its jumpers are kept; a wire
+  written with a junction decodes to its shapes. All pass.
+* On a routed ORFS block (the platform's gcd design, routed in a scratch
+  folder), every one of its 431 wires decodes, each in one piece, and
+  every wire without a non-default rule re-encoded by the stage gives a
+  DEF identical to the original. The first version could not read
+  patches: the decoder's ``getRect`` takes references that Tcl cannot
+  pass, so 290 of the 431 wires failed; patches are now read from the
+  wire's own opcode stream.
+
+Not run: the stage on a routed cluster, so the number of crossings it
+straightens, and its effect on slew and on sign-off's routing, drc and
+lvs checks, are not known yet.
