@@ -100,8 +100,11 @@ Run r44's cluster is placed again with the bus repeaters passing over
 well taps: in channel 0 the column's tap column stood in the first
 repeater slot of every other row, and 702 repeaters there were legalized
 up to three rows off their band tracks' rows. Its global route passed the
-gate (-57.2 ps setup); its detailed route, ECO and sign-off had not ended
-at commit time. A trial route of the same placement (r45) still has 20
+gate (-57.2 ps setup); its detailed route was lost with its build folder
+before it ended. Run r46 builds both levels again from an empty build
+folder with the band straighten stage below; its tile route ended clean
+(0 violations), and its tile sign-off and cluster back end were running
+at commit time (`runs/r46_band_straighten.rst`). A trial route of the same placement (r45) still has 20
 crossings routed as a sawtooth of M6 to M7 hops (up to 190 vias, on tile
 3's `net_out_sel[70]`), driven from channels 1 to 3. Their M6 pieces are
 about 4 um long, the span of one detailed-route worker of 7 gcells, which
