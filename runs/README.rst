@@ -60,7 +60,7 @@ r43   emu_cluster   ECO setup target (38)      0.0 (29)     0          +14.0    
 r44   emu_tile      make signoff chain (39)    +17.6        0          +7.4      0         clean  53.2
 r44   emu_cluster   global route (40)          -57.2        -         +20.0     0         -      -
 r45   emu_cluster   detailed route (41)        -71.6        -         +20.0     0         0      -
-r46   emu_tile      make signoff chain (42)    -            -          -         -         0      -
+r46   emu_tile      make signoff chain (42)    +17.6        0          +7.4      0         clean  53.2
 ====  ============  =========================  ===========  =========  ========  ========  =====  ==========
 
 (1) without the scan hops into the tiles, which read -176.4 ps in the flow
@@ -247,8 +247,11 @@ detailed route 0 markers in 2 h 17 min. Not signed off.
 (42) ``make signoff`` in a new, empty build folder from commit
 ``3bd37ae``, restarted at ``4adc732`` with the cluster's back end on 12
 threads; the tile's detailed route ended with 0 violations after
-2 h 55 min. Its sign-off and the cluster's back end, with the new band
-straighten stage, were running when this row was written.
+2 h 55 min. Whole ``--record`` run on 3 threads: SIGNOFF PASS (28
+checks), with ``runs/signoff.csv`` unchanged, so every recorded figure
+equals r37's and r44's (``r46_tile_signoff_excerpt.txt``). The cluster's
+back end, with the new band straighten stage, was running when this row
+was written.
 
 Records:
 

@@ -34,6 +34,13 @@ detailed route is the chain's longest step). Every stage before was up to
 date and was not run again; the tile's early SS view, whose stage the
 stop cut, was deleted and made again.
 
+The tile's whole ``--record`` sign-off run (3 threads, beside the
+cluster's back end) ends SIGNOFF PASS with 28 checks, and leaves
+``runs/signoff.csv`` unchanged: every recorded figure equals r37's and
+r44's (``r46_tile_signoff_excerpt.txt``). Its drc check took 4,526 s.
+
+The cluster's global route passed its gate at -57.2 ps, as in r44.
+
 2. Band straighten stage
 ========================
 

@@ -103,8 +103,10 @@ up to three rows off their band tracks' rows. Its global route passed the
 gate (-57.2 ps setup); its detailed route was lost with its build folder
 before it ended. Run r46 builds both levels again from an empty build
 folder with the band straighten stage below; its tile route ended clean
-(0 violations), and its tile sign-off and cluster back end were running
-at commit time (`runs/r46_band_straighten.rst`). A trial route of the same placement (r45) still has 20
+(0 violations), its tile sign-off passes again with every figure equal
+(SIGNOFF PASS, 28 checks), and its cluster global route passed the gate
+at -57.2 ps again; the cluster's detailed route was running at commit
+time (`runs/r46_band_straighten.rst`). A trial route of the same placement (r45) still has 20
 crossings routed as a sawtooth of M6 to M7 hops (up to 190 vias, on tile
 3's `net_out_sel[70]`), driven from channels 1 to 3. Their M6 pieces are
 about 4 um long, the span of one detailed-route worker of 7 gcells, which
