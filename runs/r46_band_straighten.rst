@@ -77,6 +77,45 @@ Checks run on the stage:
   pass, so 290 of the 431 wires failed; patches are now read from the
   wire's own opcode stream.
 
-Not run: the stage on a routed cluster, so the number of crossings it
-straightens, and its effect on slew and on sign-off's routing, drc and
-lvs checks, are not known yet.
+3. Cluster route and the stage on it
+====================================
+
+The cluster's detailed route ended with 0 violations in 4,272 s on 12
+threads (r45: 2 h 17 min on 7 beside the tile's route). The stage then
+stopped the chain: its special-wire branch called a method that a
+special box does not have (``getBox``); the test had no special wire.
+With that mended the back end was started again by hand
+(``make cluster-backend THREADS=12``) from the routed database.
+
+On r46's route the stage finds 19 repeater nets with more than 8 V6 vias
+(1,700 in all; worst 190 and 184 on two segments of tile 3's
+``net_out_sel[70]``, then 166 on tile 7's ``net_out_sel[68]`` and 148 on
+tile 7's hop 4 scan net) and straightens **none** of them. Read on the
+worst net, the sawtooth is not the one the stage was drawn for. The
+net runs on its upper track (y = 278.288 um) and every 3.9 to 4.0 um
+drops for 0.128 um of M6 onto the track below (278.160 um), with an M7
+jumper at each end of the drop (two jumpers 0.128 um apart, not one
+jumper each 4 um), and in places a V5 via down to M5 inside the crossing
+(x = 445.788 um). The M6 grid of the cluster has a pitch of 0.064 um, so
+the jumpers are two grid pitches long; the stage took one pitch, so the
+first run on the chain listed every net with "fewer than two jumpers".
+With jumpers of one or two pitches (this commit) the stage still keeps
+all 19 (``r46_band_straighten.txt``): 14 still have fewer than two
+jumpers of that form, 3 hold a zero-length M7 wire inside the crossing,
+1 a V5 via and 1 has another net's shape within the M6 spacing of its
+straight wire. The drops of about 0.13 um every 4 um point at something
+on the upper track at each worker boundary that the detailed router
+steps round; what it is was not found.
+
+The back end on the unchanged route (the stage passes the database
+through) gave, in the flow's own ECO timing on the extracted route
+(``7_3_eco.log``): setup -41.2 ps at SS before and after the ECO's swaps
+(r43: 0.0 ps after them), hold +25.2 ps at SS and +14.9 ps at FF, 482
+pins over the ECO's 290 ps slew target with 481 drivers swapped to SLVT,
+and one pin over 320 ps after the swaps: tile 7's hop 4 scan repeater
+input at 339.1 ps, on one of the listed sawtooth nets. These are the
+flow's figures, not sign-off's.
+
+Not run: the cluster's finish, GDS and sign-off and the layout checks on
+r46 (the session ended during the finish), so sign-off's electrical and
+slack checks on this route are not known.

@@ -214,8 +214,7 @@ proc straighten_m6_index {track_ys} {
           set via [$sbox getTechVia]
           if {$via eq "NULL"} { set via [$sbox getBlockVia] }
           if {$via ne "NULL" && ([[$via getBottomLayer] getName] eq "M6" || [[$via getTopLayer] getName] eq "M6")} {
-            set bx [$sbox getBox]
-            lappend boxes [list [$bx xMin] [$bx yMin] [$bx xMax] [$bx yMax] ""]
+            lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] ""]
           }
         } elseif {[$sbox getTechLayer] eq $m6} {
           lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] ""]
@@ -356,7 +355,7 @@ proc straighten_shapes {shapes pitch} {
   foreach shape $shapes {
     if {[lindex $shape 0] ne "seg" || [lindex $shape 1] ne "M7"} continue
     lassign $shape kind layer x0 y0 e0 x1 y1 e1
-    if {$x0 != $x1 || abs($y1 - $y0) != $pitch} continue
+    if {$x0 != $x1 || (abs($y1 - $y0) != $pitch && abs($y1 - $y0) != 2 * $pitch)} continue
     if {![dict exists $v6_at "$x0,$y0"] || ![dict exists $v6_at "$x1,$y1"]} continue
     lappend jumpers [list $x0 [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
     lappend ys [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]
