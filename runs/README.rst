@@ -61,6 +61,7 @@ r44   emu_tile      make signoff chain (39)    +17.6        0          +7.4     
 r44   emu_cluster   global route (40)          -57.2        -         +20.0     0         -      -
 r45   emu_cluster   detailed route (41)        -71.6        -         +20.0     0         0      -
 r46   emu_tile      make signoff chain (42)    +17.6        0          +7.4      0         clean  53.2
+r46   emu_cluster   routed, flow ECO (43)      -41.2        -          +14.9     0         0      -
 ====  ============  =========================  ===========  =========  ========  ========  =====  ==========
 
 (1) without the scan hops into the tiles, which read -176.4 ps in the flow
@@ -252,6 +253,12 @@ checks), with ``runs/signoff.csv`` unchanged, so every recorded figure
 equals r37's and r44's (``r46_tile_signoff_excerpt.txt``). The cluster's
 back end, with the new band straighten stage, was running when this row
 was written.
+
+(43) r46's cluster: detailed route 0 violations in 71 min on 12 threads;
+the band straighten stage straightened none of its 19 sawtooth nets.
+Setup at SS and hold at FF are the flow's ECO timing on the extracted
+route after its swaps, not sign-off's; one slew pin over 320 ps remains
+there (339.1 ps). Finish, GDS and sign-off not run.
 
 Records:
 

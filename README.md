@@ -105,8 +105,10 @@ before it ended. Run r46 builds both levels again from an empty build
 folder with the band straighten stage below; its tile route ended clean
 (0 violations), its tile sign-off passes again with every figure equal
 (SIGNOFF PASS, 28 checks), and its cluster global route passed the gate
-at -57.2 ps again; the cluster's detailed route was running at commit
-time (`runs/r46_band_straighten.rst`). A trial route of the same placement (r45) still has 20
+at -57.2 ps again; the cluster's detailed route ended with 0 violations
+in 71 min on 12 threads, and the flow's ECO timing then read -41.2 ps
+of setup at SS (r43: 0.0 ps) and one slew pin over 320 ps (339.1 ps);
+the cluster's finish, GDS and sign-off did not run in r46 (`runs/r46_band_straighten.rst`). A trial route of the same placement (r45) still has 20
 crossings routed as a sawtooth of M6 to M7 hops (up to 190 vias, on tile
 3's `net_out_sel[70]`), driven from channels 1 to 3. Their M6 pieces are
 about 4 um long, the span of one detailed-route worker of 7 gcells, which
@@ -116,7 +118,12 @@ detailed route (`flow/scripts/band_straighten.tcl`, stage
 `7_route_straight`) lays such a crossing on one M6 track where the M6
 spacing to every other shape holds, and leaves any other net as it was,
 listed with its reason; `make band-straighten-test` checks it on drawn
-crossings, one of them blocked. It has not yet run on a routed cluster.
+crossings, one of them blocked. On r46's routed cluster it straightens
+none of the 19 such nets: their sawtooth is a drop of 0.128 um onto the
+track below every 4 um, with a jumper at each end and in places a via
+down to M5, a form the stage does not take (`runs/r46_band_straighten.rst`).
+The cause of the drops is not found, and the slew misses on these
+crossings stay open.
 
 Runs r40 to r43 (`runs/r40_r43_scan_tracks.rst`) took the slew misses
 from 12 to 3. Six of r39's misses came from the scan nets that cross the
