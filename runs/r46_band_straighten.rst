@@ -114,7 +114,13 @@ through) gave, in the flow's own ECO timing on the extracted route
 pins over the ECO's 290 ps slew target with 481 drivers swapped to SLVT,
 and one pin over 320 ps after the swaps: tile 7's hop 4 scan repeater
 input at 339.1 ps, on one of the listed sawtooth nets. These are the
-flow's figures, not sign-off's.
+flow's figures, not sign-off's. The three worst setup endpoints are scan
+hops from the column's lockup latches into the tiles' ``scan_in``
+(-41.2 ps into tile 1's ``scan_in[2]`` from chain 2's hop 1 latch,
+-39.3 ps tile 1's ``scan_in[1]``, -35.5 ps tile 6's ``scan_in[2]``),
+read with the flow's constraints, which leave ``scan_en`` free; these are
+the hops that the global-route gate leaves out. How sign-off's modes
+read them on this route was not run.
 
 Not run: the cluster's finish, GDS and sign-off and the layout checks on
 r46 (the session ended during the finish), so sign-off's electrical and

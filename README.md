@@ -107,7 +107,8 @@ folder with the band straighten stage below; its tile route ended clean
 (SIGNOFF PASS, 28 checks), and its cluster global route passed the gate
 at -57.2 ps again; the cluster's detailed route ended with 0 violations
 in 71 min on 12 threads, and the flow's ECO timing then read -41.2 ps
-of setup at SS (r43: 0.0 ps) and one slew pin over 320 ps (339.1 ps);
+of setup at SS on the scan hops from the lockup latches into the tiles'
+`scan_in` (r43: 0.0 ps) and one slew pin over 320 ps (339.1 ps);
 the cluster's finish, GDS and sign-off did not run in r46 (`runs/r46_band_straighten.rst`). A trial route of the same placement (r45) still has 20
 crossings routed as a sawtooth of M6 to M7 hops (up to 190 vias, on tile
 3's `net_out_sel[70]`), driven from channels 1 to 3. Their M6 pieces are
