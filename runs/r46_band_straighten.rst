@@ -105,7 +105,14 @@ jumpers of that form, 3 hold a zero-length M7 wire inside the crossing,
 1 a V5 via and 1 has another net's shape within the M6 spacing of its
 straight wire. The drops of about 0.13 um every 4 um point at something
 on the upper track at each worker boundary that the detailed router
-steps round; what it is was not found.
+steps round; what it is was not found. A read of every shape from
+x = 445.6 to 445.9 um and y = 278.0 to 278.5 um on M5 to M8 (every
+net's wire, every special wire, every instance) finds, besides the net
+itself, only a cluster VDD strap on M7 (x = 445.296 to 445.840 um), the
+cluster's M1 and M2 rails of a channel row, and another bus net on M6
+two tracks up (y = 278.480 um). No other shape lies on the upper track
+there: the net leaves that track at x = 445.692 um for 0.096 um, through
+M5 rather than M7 since the strap holds M7 above it.
 
 The back end on the unchanged route (the stage passes the database
 through) gave, in the flow's own ECO timing on the extracted route
